@@ -90,3 +90,8 @@ min = 32.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 23
+
+# outline fixed at RTL freeze: 270.54 x 180.36 um die, 1.5 to 1, from 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 48795.0
