@@ -12,16 +12,20 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+foreach offset $m7_offsets {
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m9_pitch -offset $offset
+}
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# m6 reaches m9 through m7 only under the m9 straps, which stand between the
-# reserved bands; the m8 straps lie in the gaps between m6 pairs, so these
-# stacks never meet an m8 strap of the other supply
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $top_cut_pitch
+# m6 reaches m9 through the m7 stripes under the m9 straps, which stand
+# between the reserved bands, and the m8 straps; each connection is a via
+# array of its own, so that the cut pitch holds on every cut layer
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $top_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $top_cut_pitch
 
 # macro pins

@@ -82,7 +82,7 @@ set pin_layer(north) M5
 # layers
 set signal_layers M2-M7
 set clock_layers M4-M7
-set power_layers {M1 M2 M5 M6 M8 M9}
+set power_layers {M1 M2 M5 M6 M7 M8 M9}
 
 # m7 reservation
 # the m7 tracks are split into equal periods, each with a band of a third of
@@ -115,6 +115,18 @@ set m9_pitch [expr {2 * $m9_period}]
 set m9_spacing [expr {$m9_period - $top_width}]
 set m9_offset [expr {$m7_track_offset + $m9_period - $core_margin}]
 set top_cut_pitch 0.114
+# m7 stripes under each m9 strap: two of the widest drawable m7 width (the
+# kit's widths stop at 544 nm, and 640 nm is the layer's maximum), each centred
+# on an m7 track and inside the strap's edges, so that no m7 shape of the grid
+# is wider than the limit and none enters a reserved band
+set m7_width 0.544
+set m7_spacing [expr {$m9_period - $m7_width}]
+set m7_inner_offset 0.048
+set m7_offsets [list [expr {$m9_offset + $m7_inner_offset}] \
+    [expr {$m9_offset + $top_width - $m7_inner_offset - $m7_width}]]
+# v6 cuts are 32 nm and the kit's rule asks 45 nm between them, so a 78 nm
+# pitch; pdngen's own array between m6 and m7 puts them 34 nm apart
+set m6_m7_cut_pitch 0.078
 
 # scan
 set scan_chain_count 16
