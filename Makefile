@@ -40,7 +40,7 @@ $(eval $(call flow_stage,4_global_place,flow/global_place.tcl,3_scan_swap,$(glob
 $(eval $(call flow_stage,5_scan_stitch,flow/scan_stitch.tcl,4_global_place,$(scan_stitch_inputs)))
 $(eval $(call flow_stage,6_detail_place,flow/detail_place.tcl,5_scan_stitch,$(detail_place_inputs)))
 
-.PHONY: floorplan place check-floorplan place-picture congestion FORCE
+.PHONY: floorplan place check-floorplan place-picture unit-picture congestion FORCE
 FORCE:
 
 floorplan: $(FLOW_BUILD)/3_scan_swap.odb
@@ -55,6 +55,15 @@ check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 place-picture: $(FLOW_BUILD)/6_detail_place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/place_picture.tcl > $(FLOW_BUILD)/place_picture.log 2>&1 \
 		|| { tail -n 20 $(FLOW_BUILD)/place_picture.log; exit 1; }
+
+# one colour for each unit, to judge the floorplan against the data flow
+PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+unit-picture: $(FLOW_BUILD)/6_detail_place.odb
+	$(PYTHON) scripts/unit_picture.py $(FLOW_BUILD)/6_detail_place.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+		--png $(FLOW_BUILD)/units.png --legend $(FLOW_BUILD)/units.txt
 
 congestion: $(FLOW_BUILD)/6_detail_place.odb
 	$(ROUTER) -exit flow/congestion.tcl > $(FLOW_BUILD)/congestion.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/congestion.log; exit 1; }
