@@ -77,3 +77,13 @@ $(VIEW_DIR)/$(TOP).png: $(VIEW_DIR)/$(TOP).def flow/layout_picture.tcl
 		|| { tail -n 20 $(VIEW_DIR)/picture.log; exit 1; }
 
 picture: $(VIEW_DIR)/$(TOP).png
+
+# ten worst endpoints of the functional mode, setup at SS and hold at FF
+$(VIEW_DIR)/worst_setup_SS.txt $(VIEW_DIR)/worst_hold_FF.txt: $(VIEW_DIR)/worst_%.txt: \
+		$(VIEW_DIR)/$(TOP)_SS.lib $(VIEW_DIR)/$(TOP)_FF.lib flow/worst_paths.tcl
+	VIEW=$(if $(findstring SS,$*),slow,fast) WORST_MODE=func WORST_PATHS=$@ \
+		$(ROUTER) -exit flow/worst_paths.tcl > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }
+	@cat $@
+
+.PHONY: worst-paths
+worst-paths: $(VIEW_DIR)/worst_setup_SS.txt $(VIEW_DIR)/worst_hold_FF.txt
