@@ -308,6 +308,10 @@ def random_case(seed, beat_target):
             text = " "
         case.add_record(text)
         beats += -(-len(text) // BEAT_BYTES)
+
+    # the latency run's worst case: a 40-byte field at bytes 24 to 63 whose delimiter opens the third
+    # beat, behind five field ends in its first beat, which take two extract cycles
+    case.add_record("1,22,333,4444,555555555,  1234567890123456789012345678901234.5  ,7")
     case.check_counters()
     case.check_tables([0, 1, 2])
     return case

@@ -78,6 +78,44 @@ function automatic void sort_by_column(inout int list [3], input int count);
       end
 endfunction
 
+// latency of a field whose group waited for no other group, as the specification's account gives it:
+// beat j of a record that meets an idle pipeline is extracted max(accepted + 4, previous extract + its cycles),
+// a beat of n field ends takes max(1, ceil(n / 4)) extract cycles, and the record of the r-th end of a beat
+// is formed r / 4 cycles after the beat's first extract cycle
+bit latency_account = 0;
+int account_samples = 0;
+int account_worst = 0;
+
+function automatic longint formed_cycle(int record, int field);
+  longint extract;
+  int cycles;
+  extract = input_cycle[record_first_beat[record]] + 4;
+  for (int b = record_first_beat[record]; b < field_end_beat[field]; b++) begin
+    cycles = (beat_ends[b] > 4) ? (beat_ends[b] + 3) / 4 : 1;
+    extract = extract + cycles;
+    if (input_cycle[b + 1] + 4 > extract) extract = input_cycle[b + 1] + 4;
+  end
+  return extract + field_end_rank[field] / 4;
+endfunction
+
+function automatic void check_account(int record, int column, int latency);
+  int field;
+  int spread;
+  int wait_cycles;
+  int expected;
+  longint formed;
+  field = record_field_base[record] + column;
+  formed = formed_cycle(record, field);
+  spread = int'(input_cycle[field_end_beat[field]] - input_cycle[field_first_beat[field]]);
+  wait_cycles = int'(formed - input_cycle[field_end_beat[field]] - 4);
+  expected = int'(formed + 16 - input_cycle[field_first_beat[field]]);
+  account_samples++;
+  if (latency != expected)
+    fail($sformatf("record %0d column %0d: latency %0d cycles, the account gives %0d (ends %0d beats after its first byte, %0d extract cycles of wait)",
+                   record, column, latency, expected, spread, wait_cycles));
+  if (spread == 2 && wait_cycles == 1 && latency == LATENCY_LIMIT) account_worst++;
+endfunction
+
 function automatic void sample_latency(int record, int k);
   int beat;
   int latency;
@@ -85,6 +123,7 @@ function automatic void sample_latency(int record, int k);
   latency = int'(cycle - input_cycle[beat]);
   latency_samples++;
   if (latency > latency_max) latency_max = latency;
+  if (latency_account) check_account(record, int'(m_axis_column[8*k +: 8]), latency);
 endfunction
 
 function automatic void judge_beat();
@@ -182,6 +221,23 @@ function automatic void judge_beat();
     fail($sformatf("one output beat holds the ends of records %0d and %0d", expect_order[board_head - 1], current));
 endfunction
 
+// counter carry run: one-beat records of 16 one-digit fields at precision 0, which leave as 8 beats of two overflow slots
+localparam int CARRY_FIELDS = 16;
+bit carry_phase = 0;
+int carry_beats = 0;
+int carry_overflows = 0;
+
+function automatic void carry_beat();
+  int column;
+  column = 2 * (carry_beats % (CARRY_FIELDS / 2));
+  if (m_axis_slot_valid != 3'b011 || m_axis_status != 12'h022 || m_axis_value != '0
+      || m_axis_column != {8'd0, 8'(column + 1), 8'(column)} || m_axis_tlast != (column == CARRY_FIELDS - 2))
+    fail($sformatf("carry run beat %0d: slots %b, columns %h, statuses %h, tlast %b, expected overflow at columns %0d and %0d",
+                   carry_beats, m_axis_slot_valid, m_axis_column, m_axis_status, m_axis_tlast, column, column + 1));
+  carry_overflows += (m_axis_status[1] & m_axis_slot_valid[0]) + (m_axis_status[5] & m_axis_slot_valid[1]);
+  carry_beats++;
+endfunction
+
 always @(posedge core_clk) begin : output_monitor
   if (board_armed && core_settled) begin
     if (output_stalled && (!m_axis_tvalid || payload_now() != output_payload))
@@ -189,7 +245,10 @@ always @(posedge core_clk) begin : output_monitor
   end
   output_stalled = m_axis_tvalid && !m_axis_tready;
   output_payload = payload_now();
-  if (board_armed && m_axis_tvalid && m_axis_tready) judge_beat();
+  if (board_armed && m_axis_tvalid && m_axis_tready) begin
+    if (carry_phase) carry_beat();
+    else judge_beat();
+  end
 end
 
 // output rate over the records after the first quarter, timed by their tlast beats

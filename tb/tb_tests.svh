@@ -173,11 +173,15 @@ task automatic test_latency();
   sink_mode = SINK_READY;
   input_gap_percent = 0;
   latency_mode = LATENCY_EACH_RECORD;
+  latency_account = 1;
   expect_length = 0;
   for (int r = 0; r < record_total; r++) send_alone(r, record_first_beat[r] == record_last_beat[r]);
   $display("FIGURE latency_cycles %0d", latency_max);
+  $display("latency account: %0d samples, %0d at %0d cycles from a field ending two beats later behind one extract cycle",
+           account_samples, account_worst, LATENCY_LIMIT);
   if (latency_samples == 0) fail("no latency sample");
   if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles is over %0d", latency_max, LATENCY_LIMIT));
+  if (account_worst < 2) fail($sformatf("only %0d fields reach the worst case of %0d cycles, expected 2", account_worst, LATENCY_LIMIT));
   run_check();
 endtask
 
@@ -249,6 +253,54 @@ task automatic test_registers();
   for (int w = 0; w < 3; w++)
     register_expect(mask_address + 12'(w), 32'h1111_1111 * (w + 1), 32'hFFFF_FFFF, "mask word after its commit");
   register_expect(mask_address + 12'd3, 32'h0A00_0444, 32'hFFFF_FFFF, "mask last word");
+
+  test_counter_carry();
+endtask
+
+// OVERFLOW_COUNT carried past bit 17: 8,300 beats of 16 overflow fields give 132,800 events,
+// two per cycle at most, which no case file holds
+localparam int CARRY_RECORDS = 8300;
+
+task automatic test_counter_carry();
+  logic [31:0] count;
+  int first;
+  int expected;
+  longint waited;
+
+  first = beat_total + 1;
+  if (first + CARRY_RECORDS > MAX_BEATS) fatal("no room for the carry run beats");
+  for (int b = first; b < first + CARRY_RECORDS; b++) begin
+    beat_line[b] = '0;
+    beat_line[b][262] = 1'b1;
+    beat_line[b][261:256] = 6'(2 * CARRY_FIELDS - 1);
+    for (int f = 0; f < CARRY_FIELDS; f++) begin
+      beat_line[b][16*f +: 8] = "1";
+      if (f < CARRY_FIELDS - 1) beat_line[b][16*f + 8 +: 8] = characters_value[7:0];
+    end
+  end
+  for (int c = 0; c < CARRY_FIELDS; c++) begin
+    register_write(ADDR_DESCRIPTOR + 12'(2 * c), 32'h0000_0001);
+    register_write(ADDR_DESCRIPTOR + 12'(2 * c + 1), 32'h0);
+  end
+  register_write(ADDR_OVERFLOW_COUNT, 32'h0);
+  register_expect(ADDR_OVERFLOW_COUNT, 32'h0, 32'hFFFF_FFFF, "OVERFLOW_COUNT before the carry run");
+
+  carry_phase = 1;
+  sink_mode = SINK_READY;
+  input_gap_percent = 0;
+  start_input(first, first + CARRY_RECORDS);
+  expected = CARRY_RECORDS * CARRY_FIELDS;
+  waited = 0;
+  while (carry_overflows < expected && waited < 4 * longint'(expected)) begin
+    @(posedge core_clk);
+    waited++;
+  end
+  repeat (32) @(posedge core_clk);
+  carry_phase = 0;
+  register_read(ADDR_OVERFLOW_COUNT, count);
+  $display("carry run: %0d beats out, %0d overflow slots, OVERFLOW_COUNT reads %0d", carry_beats, carry_overflows, count);
+  if (carry_overflows != expected) fail($sformatf("carry run gave %0d overflow slots, expected %0d", carry_overflows, expected));
+  if (count != 32'(expected)) fail($sformatf("OVERFLOW_COUNT reads %h after %0d overflow slots, expected %h", count, expected, expected));
 endtask
 
 // core reset, or both resets, in mid-traffic, then reload, enable and resume

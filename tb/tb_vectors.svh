@@ -33,6 +33,9 @@ int record_field_base [MAX_RECORDS];
 int record_slot_base [MAX_RECORDS];
 int record_slot_count [MAX_RECORDS];
 int field_first_beat [MAX_FIELDS];
+int field_end_beat [MAX_FIELDS];
+int field_end_rank [MAX_FIELDS];
+int beat_ends [MAX_BEATS];
 logic [1:0] column_type [256];
 
 function automatic logic [3:0] slot_kind(int line);
@@ -136,6 +139,7 @@ task automatic derive_records();
     if (beat_count(beat) > 32) fatal($sformatf("beat %0d has a byte count of %0d", beat, beat_count(beat)));
     if (!beat_last(beat) && beat_count(beat) != 32) fatal($sformatf("beat %0d is partial without tlast", beat));
     beat_record[beat] = record;
+    beat_ends[beat] = 0;
     for (int i = 0; i < beat_count(beat); i++) begin
       data_byte = beat_line[beat][8*i +: 8];
       if (field_open) begin
@@ -145,6 +149,11 @@ task automatic derive_records();
       if (data_byte == quote) begin
         in_quote = !in_quote;
       end else if (data_byte == delimiter && !in_quote) begin
+        if (column < 256) begin
+          field_end_beat[field_fill + column] = beat;
+          field_end_rank[field_fill + column] = beat_ends[beat];
+        end
+        beat_ends[beat]++;
         column++;
         field_open = 1;
       end
@@ -152,6 +161,11 @@ task automatic derive_records();
     bytes += beat_count(beat);
     if (beat_last(beat)) begin
       if (field_open && column < 256) field_first_beat[field_fill + column] = beat;
+      if (column < 256) begin
+        field_end_beat[field_fill + column] = beat;
+        field_end_rank[field_fill + column] = beat_ends[beat];
+      end
+      beat_ends[beat]++;
       record_last_beat[record] = beat;
       record_bytes[record] = bytes;
       record_fields[record] = column + 1;
