@@ -31,6 +31,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $top_cut_pitch
 # macro pins
 # the m5 straps of the core grid run over every macro at a pitch below the
 # narrowest macro, so the m4 supply pins of each one meet both supplies
+# result fifo macros
+# each draws 2 mW through its m4 rails, and one core m5 strap of a supply
+# crossing its 8.4 um width left it 3.1% low; a strap of each supply every
+# 1.08 um over it feeds every rail through several cuts
+define_pdn_grid -name fifo_macros -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo $macro_halo
+add_pdn_stripe -grid fifo_macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $fifo_m5_pitch -offset $m5_offset
+add_pdn_connect -grid fifo_macros -layers {M4 M5}
+add_pdn_connect -grid fifo_macros -layers {M5 M6}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 

@@ -102,6 +102,7 @@ set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 0.3
+set fifo_m5_pitch 1.08
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
@@ -116,14 +117,13 @@ set m9_spacing [expr {$m9_period - $top_width}]
 set m9_offset [expr {$m7_track_offset + $m9_period - $core_margin}]
 set top_cut_pitch 0.114
 # m7 stripes under each m9 strap: two of the widest drawable m7 width (the
-# kit's widths stop at 544 nm, and 640 nm is the layer's maximum), each centred
-# on an m7 track and inside the strap's edges, so that no m7 shape of the grid
-# is wider than the limit and none enters a reserved band
+# kit's widths stop at 544 nm, and 640 nm is the layer's maximum), centred on
+# the m7 tracks eight pitches either side of the strap's centre track, so that
+# both lie inside the strap and no m7 shape of the grid enters a reserved band
 set m7_width 0.544
 set m7_spacing [expr {$m9_period - $m7_width}]
-set m7_inner_offset 0.048
-set m7_offsets [list [expr {$m9_offset + $m7_inner_offset}] \
-    [expr {$m9_offset + $top_width - $m7_inner_offset - $m7_width}]]
+set m7_shift [expr {8 * $m7_track_pitch}]
+set m7_offsets [list [expr {$m9_offset - $m7_shift}] [expr {$m9_offset + $m7_shift}]]
 # v6 cuts are 32 nm and the kit's rule asks 45 nm between them, so a 78 nm
 # pitch; pdngen's own array between m6 and m7 puts them 34 nm apart
 set m6_m7_cut_pitch 0.078
