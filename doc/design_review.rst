@@ -221,3 +221,21 @@ Cases settled during the unit specification
        acknowledge as an access before the reset. Closing it needs ``reg_ack``
        gated by the raw reset, an asynchronous path to an output port.
      - ``+test=reset_cross``
+   * - Six units load their datapath register groups through enables on the
+       free-running clock, so only 59.8% of the flip-flops are behind a clock
+       gate, where clock gating is asked throughout.
+     - serious
+     - Every group of about 8 bits or more that loads under a valid or an
+       enable is clocked through ``clock_gate``; 91.2% of the flip-flops are
+       gated. Control registers and registers that load every cycle stay on
+       the free clock, with the reason in the specification.
+     - ``make check-clock-gating``, full bench, equivalence of the netlist with
+       the RTL
+   * - A field behind more than four field ends of one beat waits in the
+       scheduler's extraction, which forms four records a cycle, and can exceed
+       23 cycles (27 measured for a 40-byte field behind 24 empty fields).
+     - serious
+     - Open. The rule is stated in the specification's latency section and the
+       latency run checks every sampled field against it; no committed case
+       exceeds 23 cycles.
+     - ``+test=latency``

@@ -88,26 +88,120 @@ Latency
 Latency is counted from the cycle in which the beat that holds a field's first
 byte is accepted (cycle 0) to the cycle in which the output beat that carries
 its slot is accepted. It is defined with beats arriving back to back,
-``m_axis_tready`` high and every queue empty. The column "Valid at" above gives
-the cycle in which each unit's output is valid for a field that lies within one
-beat. ``m_axis_tvalid`` rises in cycle 20 and the beat is accepted in that
-cycle.
+``m_axis_tready`` high and every queue empty when the field's record starts.
+The column "Valid at" above gives the cycle in which each unit's output is valid
+for a field that lies within one beat, and the table below gives every step.
 
-Two cases add to this.
+.. list-table:: Field that ends in its first beat
+   :header-rows: 1
+   :widths: 12 88
 
-* A field can end in a later beat than its first byte. It is dispatched when its
-  last byte is in the view, one cycle per beat later. A field of up to 40 bytes
-  ends at most two beats later, at cycle 22 by this count. The latency run
-  measures 23 on two fields, one cycle more: a 40-byte field at bytes 24 to 63
-  whose delimiter is the first byte of the third beat, and a 42-byte field that
-  is reported as a format error. The limit of 23 cycles holds with no margin,
-  and the extra cycle is not yet explained.
+   * - Cycle
+     - Step
+   * - 0
+     - the beat is accepted at the port
+   * - 1
+     - ingress port register valid
+   * - 2
+     - beat buffer front entry valid, loaded through the bypass
+   * - 3
+     - classifier mark stage valid
+   * - 4
+     - classifier output valid, and the scheduler takes the beat into its ring
+       and forms the records of its first four field ends
+   * - 5
+     - the group is chosen at the queue head and dispatched
+   * - 6
+     - dispatch registers and view valid
+   * - 7, 8
+     - aligner stages
+   * - 9 to 17
+     - lane stages 1 to 9, and the last one writes the result FIFO
+   * - 18
+     - result FIFO head valid, loaded through the bypass
+   * - 19
+     - merger skid entry valid
+   * - 20
+     - ``m_axis_tvalid`` high, and the beat is accepted
+
+A field's record is formed when the scheduler extracts the beat that holds the
+field's end, which is its delimiter or, for the last field of a record, the
+``tlast`` beat. The scheduler extracts one beat per cycle and forms at most four
+records per cycle. A beat with n ends, the record end of a ``tlast`` beat
+included, therefore takes max(1, ceil(n / 4)) extract cycles, and the record of
+its end of rank r (from 0) is formed floor(r / 4) cycles after the beat's first
+extract cycle. With beat j of a record accepted in cycle a(j), its first extract
+cycle is
+
+* E(0) = a(0) + 4,
+* E(j) = max(a(j) + 4, E(j - 1) + max(1, ceil(n(j - 1) / 4))).
+
+A group that waits for no other group is dispatched in the cycle after its
+records are formed. A field of such a group whose end is the end of rank r in
+beat j is therefore accepted at the output in cycle E(j) + floor(r / 4) + 16,
+counted in the same cycles as a(j). Its latency is that cycle minus the accept
+cycle of the beat that holds its first byte. When extraction never waits, this
+is 20 plus the number of beats from the first byte to the end. A field of up to
+40 bytes ends at most two beats after its first byte, so on its own it leaves by
+cycle 22.
+
+The latency run (``test=latency``, case ``random``) measures 23 cycles on two
+fields, each a timestamp column's field at column 5 reported as a format error.
+One is 42 bytes long (record 14, bytes 29 to 70), so it needs no view. The other
+is 40 bytes long at bytes 24 to 63 of its record (record 113), and its delimiter
+is the first byte of the third beat. In both records the first beat holds five
+field ends ahead of the field, so it takes two extract cycles and every later
+beat is extracted one cycle late. The steps of record 14, column 5, are these.
+
+.. list-table:: Worst case of the latency run
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - 0, 1, 2
+     - the three beats are accepted
+   * - 4
+     - first beat extracted, records of columns 0 to 3
+   * - 5
+     - first beat extracted again, record of column 4, and the second beat
+       waits at the classifier output
+   * - 6
+     - second beat extracted, which holds no end
+   * - 7
+     - third beat extracted, record of column 5
+   * - 8
+     - group of columns 5 and 6 dispatched
+   * - 9 to 20
+     - dispatch registers, aligner and timestamp lane, as above plus 3
+   * - 21, 22
+     - result FIFO head, merger skid entry
+   * - 23
+     - output beat accepted
+
+So the worst case of the run is 20 cycles, plus 2 for the end two beats after
+the first byte, plus 1 for one extract cycle of wait. The limit of 23 cycles
+holds with no margin for a field of up to 40 bytes whose extraction waits at
+most one cycle.
+
+Three cases add to this.
+
 * The fields of one beat can need more than one group, for example 16 one-digit
   decimal fields need 8 groups. The group of index k (from 0) leaves k cycles
   after the first one, so the last of those 16 fields leaves at cycle 27.
+* A field behind more field ends waits longer in extraction, by the rule above.
+  By that rule a 40-byte field at bytes 24 to 63 behind 24 empty fields in
+  bytes 0 to 23 waits 5 cycles and leaves at cycle 27, over the limit. No
+  committed case holds such a record, and the excess is open.
+* A field longer than 40 bytes needs no view but is dispatched only when its end
+  is extracted, so its latency grows with its length by one cycle per beat.
 
-The testbench reports the largest latency that it measures under this
-definition as ``FIGURE latency_cycles``.
+The testbench reports the largest latency that it measures under this definition
+as ``FIGURE latency_cycles``. It samples a field only where its output beat is
+the first of its record or did not follow the record's previous beat at once,
+which are the groups that waited for no other group. In the latency run it
+checks every sampled field against the rule above, fails on any latency over 23
+cycles, and requires the two fields above at exactly 23.
 
 Field scheduling
 ~~~~~~~~~~~~~~~~
@@ -242,9 +336,126 @@ Clocks and resets
      - ``register_port`` only, asynchronous to ``core_clk``
 
 In scan shift both clocks run at 10 ns, ``scan_en`` is 1 and both resets are
-held inactive. The datapath registers of the aligners and lanes are clocked
-through ``clock_gate`` instances, enabled by their stage's incoming valid, with
-``scan_en`` as test enable. Control registers are not gated.
+held inactive.
+
+Clock gating
+~~~~~~~~~~~~
+
+The datapath register groups that load only under a valid or an enable are
+clocked through ``clock_gate`` instances (``u_gate_*``), one per group. Each is
+an ICG cell whose enable is the group's load condition and whose test enable is
+``scan_en``. The gated clock drives that group's registers and nothing else, so
+each register holds in exactly the cycles in which an enabled register would
+hold. Gated data registers have no reset. In scan shift ``scan_en`` opens every
+gate, so the chains shift through gated registers on every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 10 24
+
+   * - Instance
+     - Registers
+     - Bits
+     - Enable
+   * - ``u_ingress``
+     - ``port_data``, ``port_keep``, ``port_last``
+     - 289
+     - ``s_axis_tready``
+   * - ``u_ingress``
+     - ``skid_data``, ``skid_count``, ``skid_last``
+     - 263
+     - ``port_skid``
+   * - ``u_beat_buffer``
+     - ``hold_data``
+     - 256
+     - ``new_hold``
+   * - ``u_beat_buffer``
+     - byte count and last flag of each of the 128 side entries (``g_side``)
+     - 7 each
+     - ``to_memory`` at ``alloc_pointer``
+   * - ``u_beat_buffer``
+     - ``fetch_odd``, ``fetch_count``, ``fetch_last``
+     - 8
+     - ``read_enable``
+   * - ``u_beat_buffer``
+     - ``front_data``, ``front_count``, ``front_last``
+     - 263
+     - ``from_queue`` or ``push_front``
+   * - ``u_beat_buffer``
+     - each of the three queue entries (``g_queue``)
+     - 263 each
+     - ``push_behind`` at ``queue_tail``
+   * - ``u_classifier``
+     - ``mark_data``, ``mark_count``, ``mark_last``, ``mark_delimiter``,
+       ``mark_parity``, ``mark_beat_parity``
+     - 328
+     - ``mark_free`` and ``in_valid``
+   * - ``u_classifier``
+     - ``cls_data``, ``cls_count``, ``cls_last``, ``cls_end_mask``,
+       ``cls_column``, ``cls_quote_open``
+     - 305
+     - ``mark_move``
+   * - ``u_scheduler``
+     - each of the 8 ring slots (``g_ring``)
+     - 256 each
+     - ring write to that slot
+   * - ``u_scheduler``
+     - each of the 16 record queue entries (``g_entry``)
+     - 33 each
+     - ``entry_fill`` of that entry
+   * - ``u_scheduler``
+     - ``lane_offset``, ``lane_length``, ``lane_too_long``,
+       ``lane_quote_open``, ``lane_column``, ``lane_record``
+     - 69
+     - ``dispatch``
+   * - ``u_aligner_0``, ``u_aligner_1``, ``u_aligner_ts``
+     - first stage, then output registers
+     - 396 and 337 (398 and 339 in ``u_aligner_ts``)
+     - ``in_valid``, then ``stage_valid``
+   * - ``u_decimal_0``, ``u_decimal_1``, ``u_timestamp``
+     - each of the 9 stages
+     - 73 to 371
+     - the stage's incoming valid
+   * - ``u_result_fifo``
+     - head register (``out_last``, ``out_slot_valid``, ``out_record``,
+       ``out_status``, ``out_column``, ``out_value``)
+     - 363
+     - ``read_take`` or ``bypass``
+   * - ``u_merger``
+     - each of the two skid entries (``g_skid``)
+     - 363 each
+     - ``push`` at ``skid_tail``
+   * - ``u_merger``
+     - ``m_axis_slot_record``, ``m_axis_value``, ``m_axis_column``,
+       ``m_axis_status``
+     - 423
+     - ``advance``
+   * - ``u_table_loader``
+     - ``desc_stage``, and each of ``mask_stage_0`` to ``mask_stage_2``
+     - 32 each
+     - staging write of that word
+
+The following registers are clocked by ``core_clk`` or ``reg_clk`` directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Registers
+     - Reason
+   * - valid, ready, state, pointer, occupancy and credit registers of every
+       unit, ``quote_state``, ``column_state`` and ``column_step`` of the
+       classifier, ``access_rdata`` of the table loader
+     - control registers, most with a synchronous reset
+   * - descriptor and format mask captures in the lanes (``desc_*``,
+       ``mask_code``, ``mask_length``)
+     - load in every cycle
+   * - type table of the scheduler (``type_row``)
+     - cleared by the core reset
+   * - ``held_count``, ``held_last`` and ``held_quote_open`` of the scheduler
+     - 8 bits, not gated
+   * - ``register_port`` and ``control_registers``
+     - control registers of the register side
 
 Crossings
 ~~~~~~~~~
@@ -345,7 +556,11 @@ boundary cells.
 
 The RTL is frozen at the netlist that the table below measures (86,693
 synthesized cells, 16,028 flip-flops). The areas come from the floorplan of
-that netlist after the scan swap, with each master's LEF size.
+that netlist after the scan swap, with each master's LEF size. One change
+followed the freeze: the datapath register groups of the ingress, beat buffer,
+classifier, result FIFO head, merger and table loader were found ungated and
+now load through clock gates (see Clock gating). That netlist has 79,451 cells
+and the same 16,028 flip-flops, and the outline was kept.
 
 .. list-table::
    :header-rows: 1

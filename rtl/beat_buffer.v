@@ -1,6 +1,7 @@
 module beat_buffer (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   input  wire         in_valid,
   output wire         in_ready,
@@ -26,8 +27,8 @@ module beat_buffer (
   reg         hold_valid;
   reg [255:0] hold_data;
 
-  reg [5:0]   side_count [0:127];
-  reg [127:0] side_last;
+  wire [767:0] side_count;
+  wire [127:0] side_last;
 
   reg         fetch_valid;
   reg         fetch_odd;
@@ -38,9 +39,7 @@ module beat_buffer (
   reg [255:0] front_data;
   reg [5:0]   front_count;
   reg         front_last;
-  reg [255:0] queue_data [0:2];
-  reg [5:0]   queue_count [0:2];
-  reg [2:0]   queue_last;
+  wire [788:0] queue_entry;
   reg [1:0]   queue_head;
   reg [1:0]   queue_tail;
   reg [1:0]   queue_held;
@@ -104,19 +103,57 @@ module beat_buffer (
     end
   end
 
-  always @(posedge clk) begin
-    if (new_hold) begin
-      hold_data <= in_data;
+  wire hold_clk;
+  wire fetch_clk;
+
+  clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (new_hold),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always @(posedge hold_clk) begin
+    hold_data <= in_data;
+  end
+
+  // byte counts and last flags, each entry behind its own clock gate
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < 128; entry = entry + 1) begin : g_side
+      wire      side_clk;
+      reg [5:0] count;
+      reg       last;
+
+      clock_gate u_gate_side (
+        .clk         (clk),
+        .enable      (to_memory & (alloc_pointer[6:0] == entry)),
+        .test_enable (scan_en),
+        .gated_clk   (side_clk)
+      );
+
+      always @(posedge side_clk) begin
+        count <= in_count;
+        last <= in_last;
+      end
+
+      assign side_count[6*entry +: 6] = count;
+      assign side_last[entry] = last;
     end
-    if (to_memory) begin
-      side_count[alloc_pointer[6:0]] <= in_count;
-      side_last[alloc_pointer[6:0]] <= in_last;
-    end
-    if (read_enable) begin
-      fetch_odd <= read_pointer[0];
-      fetch_count <= side_count[read_pointer[6:0]];
-      fetch_last <= side_last[read_pointer[6:0]];
-    end
+  endgenerate
+
+  clock_gate u_gate_fetch (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always @(posedge fetch_clk) begin
+    fetch_odd <= read_pointer[0];
+    fetch_count <= side_count[6*read_pointer[6:0] +: 6];
+    fetch_last <= side_last[read_pointer[6:0]];
   end
 
   // output queue of four beats behind the macros
@@ -134,22 +171,51 @@ module beat_buffer (
   wire [1:0]   head_after = (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
   wire [1:0]   tail_after = (queue_tail == 2'd2) ? 2'd0 : queue_tail + 2'd1;
 
-  always @(posedge clk) begin
+  wire front_clk;
+
+  clock_gate u_gate_front (
+    .clk         (clk),
+    .enable      (from_queue | push_front),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
+
+  always @(posedge front_clk) begin
     if (from_queue) begin
-      front_data <= queue_data[queue_head];
-      front_count <= queue_count[queue_head];
-      front_last <= queue_last[queue_head];
-    end else if (push_front) begin
+      {front_last, front_count, front_data} <= queue_entry[263*queue_head +: 263];
+    end else begin
       front_data <= push_data;
       front_count <= push_count;
       front_last <= push_last;
     end
-    if (push_behind) begin
-      queue_data[queue_tail] <= push_data;
-      queue_count[queue_tail] <= push_count;
-      queue_last[queue_tail] <= push_last;
-    end
   end
+
+  // queue entries, each behind its own clock gate
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < 3; slot = slot + 1) begin : g_queue
+      wire        queue_clk;
+      reg [255:0] data;
+      reg [5:0]   count;
+      reg         last;
+
+      clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (push_behind & (queue_tail == slot)),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+      );
+
+      always @(posedge queue_clk) begin
+        data <= push_data;
+        count <= push_count;
+        last <= push_last;
+      end
+
+      assign queue_entry[263*slot +: 263] = {last, count, data};
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -1,6 +1,7 @@
 module byte_classifier (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   input  wire         in_valid,
   output wire         in_ready,
@@ -64,15 +65,22 @@ module byte_classifier (
     end
   end
 
-  always @(posedge clk) begin
-    if (mark_free & in_valid) begin
-      mark_data <= in_data;
-      mark_count <= in_count;
-      mark_last <= in_last;
-      mark_delimiter <= delimiter_bits;
-      mark_parity <= prefix_parity;
-      mark_beat_parity <= prefix_parity[31] ^ quote_bits[31];
-    end
+  wire mark_clk;
+
+  clock_gate u_gate_mark (
+    .clk         (clk),
+    .enable      (mark_free & in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mark_clk)
+  );
+
+  always @(posedge mark_clk) begin
+    mark_data <= in_data;
+    mark_count <= in_count;
+    mark_last <= in_last;
+    mark_delimiter <= delimiter_bits;
+    mark_parity <= prefix_parity;
+    mark_beat_parity <= prefix_parity[31] ^ quote_bits[31];
   end
 
   // field ends for both incoming quote states
@@ -123,15 +131,22 @@ module byte_classifier (
     end
   end
 
-  always @(posedge clk) begin
-    if (mark_move) begin
-      cls_data <= mark_data;
-      cls_count <= mark_count;
-      cls_last <= mark_last;
-      cls_end_mask <= quote_state ? ends_inside : ends_outside;
-      cls_column <= column_now;
-      cls_quote_open <= mark_last & quote_next;
-    end
+  wire cls_clk;
+
+  clock_gate u_gate_cls (
+    .clk         (clk),
+    .enable      (mark_move),
+    .test_enable (scan_en),
+    .gated_clk   (cls_clk)
+  );
+
+  always @(posedge cls_clk) begin
+    cls_data <= mark_data;
+    cls_count <= mark_count;
+    cls_last <= mark_last;
+    cls_end_mask <= quote_state ? ends_inside : ends_outside;
+    cls_column <= column_now;
+    cls_quote_open <= mark_last & quote_next;
   end
 
 endmodule

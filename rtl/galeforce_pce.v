@@ -157,6 +157,7 @@ module galeforce_pce #(
     stream_ingress u_ingress (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
+        .scan_en       (scan_en),
         .s_axis_tdata  (s_axis_tdata),
         .s_axis_tkeep  (s_axis_tkeep),
         .s_axis_tlast  (s_axis_tlast),
@@ -175,6 +176,7 @@ module galeforce_pce #(
     beat_buffer u_beat_buffer (
         .clk       (core_clk),
         .rst_n     (core_reset_n),
+        .scan_en   (scan_en),
         .in_valid  (ingress_valid),
         .in_data   (ingress_data),
         .in_count  (ingress_count),
@@ -191,6 +193,7 @@ module galeforce_pce #(
     byte_classifier u_classifier (
         .clk            (core_clk),
         .rst_n          (core_reset_n),
+        .scan_en        (scan_en),
         .in_valid       (buffer_valid),
         .in_data        (buffer_data),
         .in_count       (buffer_count),
@@ -422,6 +425,7 @@ module galeforce_pce #(
     ) u_result_fifo (
         .clk             (core_clk),
         .rst_n           (core_reset_n),
+        .scan_en         (scan_en),
         .in_group_valid  (result_group_valid),
         .in_group_last   (result_group_last),
         .in_slot_valid   (result_valid),
@@ -444,6 +448,7 @@ module galeforce_pce #(
     output_merger u_merger (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
+        .scan_en            (scan_en),
         .in_valid           (fifo_valid),
         .in_last            (fifo_last),
         .in_slot_valid      (fifo_slot_valid),
@@ -527,6 +532,7 @@ module galeforce_pce #(
     ) u_table_loader (
         .clk          (core_clk),
         .rst_n        (core_reset_n),
+        .scan_en      (scan_en),
         .access_valid (access_valid),
         .access_we    (access_we),
         .access_addr  (access_addr),

@@ -1,6 +1,7 @@
 module output_merger (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         in_valid,
     input  wire         in_last,
@@ -26,7 +27,7 @@ module output_merger (
 
     localparam ENTRY_BITS = 1 + 3 + 3 + 320 + 24 + 12;
 
-    reg  [ENTRY_BITS-1:0] skid_entry [0:1];
+    wire [2*ENTRY_BITS-1:0] skid_entry;
     reg  [1:0]            skid_valid;
     reg                   skid_head;
     reg                   skid_tail;
@@ -59,14 +60,31 @@ module output_merger (
     assign push = in_valid & in_ready;
     assign output_free = ~m_axis_tvalid | m_axis_tready;
     assign advance = skid_valid[skid_head] & output_free;
-    assign head_entry = skid_entry[skid_head];
+    assign head_entry = skid_entry[ENTRY_BITS*skid_head +: ENTRY_BITS];
     assign head_value = head_entry[355:36];
 
-    always @(posedge clk) begin
-        if (push) begin
-            skid_entry[skid_tail] <= in_entry;
+    // skid entries, each behind its own clock gate
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < 2; slot = slot + 1) begin : g_skid
+            wire                  skid_clk;
+            reg  [ENTRY_BITS-1:0] entry;
+
+            clock_gate u_gate_entry (
+                .clk         (clk),
+                .enable      (push & (skid_tail == slot)),
+                .test_enable (scan_en),
+                .gated_clk   (skid_clk)
+            );
+
+            always @(posedge skid_clk) begin
+                entry <= in_entry;
+            end
+
+            assign skid_entry[ENTRY_BITS*slot +: ENTRY_BITS] = entry;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -125,13 +143,20 @@ module output_merger (
         end
     end
 
-    always @(posedge clk) begin
-        if (advance) begin
-            m_axis_slot_record <= head_entry[ENTRY_BITS-5:ENTRY_BITS-7];
-            m_axis_value <= {{64{head_value[319]}}, head_value};
-            m_axis_column <= head_entry[35:12];
-            m_axis_status <= head_entry[11:0];
-        end
+    wire output_clk;
+
+    clock_gate u_gate_output (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always @(posedge output_clk) begin
+        m_axis_slot_record <= head_entry[ENTRY_BITS-5:ENTRY_BITS-7];
+        m_axis_value <= {{64{head_value[319]}}, head_value};
+        m_axis_column <= head_entry[35:12];
+        m_axis_status <= head_entry[11:0];
     end
 
     assign idle = ~m_axis_tvalid & ~skid_valid[0] & ~skid_valid[1];

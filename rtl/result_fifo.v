@@ -3,6 +3,7 @@ module result_fifo #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         in_group_valid,
     input  wire         in_group_last,
@@ -87,7 +88,16 @@ module result_fifo #(
     end
 
     // head register, loaded from the macro outputs or straight from the lanes
-    always @(posedge clk) begin
+    wire head_clk;
+
+    clock_gate u_gate_head (
+        .clk         (clk),
+        .enable      (read_take | bypass),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always @(posedge head_clk) begin
         if (read_take) begin
             out_last <= read_word_ts[78];
             out_slot_valid <= {read_word_ts[77], read_word_1[141], read_word_0[141]};
@@ -95,7 +105,7 @@ module result_fifo #(
             out_status <= {read_word_ts[75:72], read_word_1[139:136], read_word_0[139:136]};
             out_column <= {read_word_ts[71:64], read_word_1[135:128], read_word_0[135:128]};
             out_value <= {read_word_ts[63:0], read_word_1[127:0], read_word_0[127:0]};
-        end else if (bypass) begin
+        end else begin
             out_last <= in_group_last;
             out_slot_valid <= {in_slot_valid[2], LANES > 1 ? in_slot_valid[1] : 1'b0, in_slot_valid[0]};
             out_record <= in_record;

@@ -1,6 +1,7 @@
 module stream_ingress (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   input  wire [255:0] s_axis_tdata,
   input  wire [31:0]  s_axis_tkeep,
@@ -30,11 +31,23 @@ module stream_ingress (
   reg         port_loaded;
   reg         port_used;
 
+  wire port_clk;
+
+  clock_gate u_gate_port (
+    .clk         (clk),
+    .enable      (s_axis_tready),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always @(posedge port_clk) begin
+    port_data <= s_axis_tdata;
+    port_keep <= s_axis_tkeep;
+    port_last <= s_axis_tlast;
+  end
+
   always @(posedge clk) begin
     if (s_axis_tready) begin
-      port_data <= s_axis_tdata;
-      port_keep <= s_axis_tkeep;
-      port_last <= s_axis_tlast;
       port_valid <= s_axis_tvalid;
     end
   end
@@ -102,12 +115,19 @@ module stream_ingress (
   wire skid_next = (skid_valid & ~beat_ready) | port_skid;
   wire port_next = s_axis_tready | (port_held & ~port_out & ~port_skid);
 
-  always @(posedge clk) begin
-    if (port_skid) begin
-      skid_data <= port_data;
-      skid_count <= port_count;
-      skid_last <= port_last;
-    end
+  wire skid_clk;
+
+  clock_gate u_gate_skid (
+    .clk         (clk),
+    .enable      (port_skid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always @(posedge skid_clk) begin
+    skid_data <= port_data;
+    skid_count <= port_count;
+    skid_last <= port_last;
   end
 
   // ready assumes a beat arrives in every cycle it is offered

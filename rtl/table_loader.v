@@ -3,6 +3,7 @@ module table_loader #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         access_valid,
     input  wire         access_we,
@@ -42,7 +43,9 @@ module table_loader #(
     reg         port_desc;
     reg         port_write;
     reg  [31:0] desc_stage;
-    reg  [95:0] mask_stage;
+    reg  [31:0] mask_stage_0;
+    reg  [31:0] mask_stage_1;
+    reg  [31:0] mask_stage_2;
     reg  [31:0] read_word;
 
     wire        desc_access;
@@ -108,22 +111,35 @@ module table_loader #(
         end
     end
 
-    // staging registers
-    always @(posedge clk) begin
-        if (state == STATE_IDLE && access_valid && staging_write) begin
-            if (desc_access) begin
-                desc_stage <= access_wdata;
-            end
-            if (mask_access && access_addr[1:0] == 2'd0) begin
-                mask_stage[31:0] <= access_wdata;
-            end
-            if (mask_access && access_addr[1:0] == 2'd1) begin
-                mask_stage[63:32] <= access_wdata;
-            end
-            if (mask_access && access_addr[1:0] == 2'd2) begin
-                mask_stage[95:64] <= access_wdata;
-            end
-        end
+    // staging registers, one clock gate per word
+    wire       staging_load = (state == STATE_IDLE) && access_valid && staging_write;
+    wire [3:0] stage_load;
+    wire [3:0] stage_clk;
+
+    assign stage_load[0] = staging_load && desc_access;
+    assign stage_load[1] = staging_load && mask_access && (access_addr[1:0] == 2'd0);
+    assign stage_load[2] = staging_load && mask_access && (access_addr[1:0] == 2'd1);
+    assign stage_load[3] = staging_load && mask_access && (access_addr[1:0] == 2'd2);
+
+    clock_gate u_gate_desc (.clk(clk), .enable(stage_load[0]), .test_enable(scan_en), .gated_clk(stage_clk[0]));
+    clock_gate u_gate_mask_0 (.clk(clk), .enable(stage_load[1]), .test_enable(scan_en), .gated_clk(stage_clk[1]));
+    clock_gate u_gate_mask_1 (.clk(clk), .enable(stage_load[2]), .test_enable(scan_en), .gated_clk(stage_clk[2]));
+    clock_gate u_gate_mask_2 (.clk(clk), .enable(stage_load[3]), .test_enable(scan_en), .gated_clk(stage_clk[3]));
+
+    always @(posedge stage_clk[0]) begin
+        desc_stage <= access_wdata;
+    end
+
+    always @(posedge stage_clk[1]) begin
+        mask_stage_0 <= access_wdata;
+    end
+
+    always @(posedge stage_clk[2]) begin
+        mask_stage_1 <= access_wdata;
+    end
+
+    always @(posedge stage_clk[3]) begin
+        mask_stage_2 <= access_wdata;
     end
 
     // read data
@@ -167,7 +183,7 @@ module table_loader #(
     assign mask_ce = owned_mask | lane_valid[2];
     assign mask_we = owned_mask & port_write;
     assign mask_addr = owned_mask ? column : lane_column[23:16];
-    assign mask_wdata = {access_wdata, mask_stage};
+    assign mask_wdata = {access_wdata, mask_stage_2, mask_stage_1, mask_stage_0};
 
     // type table follows the descriptor commit
     assign type_we = owned_desc & port_write;

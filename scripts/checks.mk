@@ -85,7 +85,7 @@ expect_failure = $(1) > $(2) 2>&1; status=$$?; grep -E 'FAIL|MISMATCH|[1-9][0-9]
 	if [ $$status -ne 1 ] || ! grep -q FAIL $(2); then echo "selftest: $(3) gave status $$status, not a failure"; exit 1; fi; \
 	echo "selftest: $(3) fails as it should"
 
-check-selftest: selftest-layout selftest-clock-slew selftest-scan selftest-scan-verilator selftest-reset-x \
+check-selftest: selftest-layout selftest-clock-slew selftest-scan selftest-scan-verilator selftest-reset-x selftest-clock-gating \
 	selftest-floorplan
 
 selftest-layout:
@@ -131,3 +131,35 @@ selftest-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	@$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) \
 		--pin-order flow/pin_order.cfg --sized $(FLOW_BUILD)/3_scan_swap.def \
 		--chains $(FLOW_BUILD)/scan_chains.txt $(selftest_build)/mask_turned.def,$(selftest_build)/mask_turned.log,mask macro turned)
+
+# clock gating
+# share of flip-flops behind a clock gate, by unit, on a synthesized or routed netlist
+.PHONY: check-clock-gating selftest-clock-gating
+
+check-clock-gating: NETLIST ?= $(SYNTH_NETLIST)
+check-clock-gating:
+	$(PYTHON) scripts/clock_gate_share.py $(NETLIST)
+
+# a small netlist with a gate, a buffer and an inverter must pass, and a copy whose gated flop has an undriven clock must fail
+clock_gating_small := $(selftest_build)/clock_gating_small.v
+
+$(clock_gating_small): scripts/checks.mk
+	@mkdir -p $(@D)
+	printf '%s\n' 'module gating_small (clk, en, scan_en, d, q);' \
+		'  input clk;' '  input en;' '  input scan_en;' '  input [2:0] d;' '  output [2:0] q;' \
+		'  wire clk_buf;' '  wire clk_n;' '  wire gated;' '  wire [2:0] qn;' \
+		'  BUFx4_ASAP7_75t_L clkbuf_0 (.A(clk), .Y(clk_buf));' \
+		'  INVx2_ASAP7_75t_L clkinv_0 (.A(clk_buf), .Y(clk_n));' \
+		'  ICGx1_ASAP7_75t_R \u_unit.u_gate.u_cell  (.CLK(clk_buf), .ENA(en), .SE(scan_en), .GCLK(gated));' \
+		'  DFFHQNx1_ASAP7_75t_L \u_unit.first$$_DFF_P_  (.CLK(gated), .D(d[0]), .QN(qn[0]));' \
+		'  SDFHx1_ASAP7_75t_L \u_unit.second$$_DFF_P_  (.CLK(clk_buf), .D(d[1]), .SE(scan_en), .SI(qn[0]), .QN(qn[1]));' \
+		'  DFFLQNx1_ASAP7_75t_L \u_other.third$$_DFF_N_  (.CLK(clk_n), .D(d[2]), .QN(qn[2]));' \
+		'  INVx1_ASAP7_75t_L out_0 (.A(qn[0]), .Y(q[0]));' \
+		'  INVx1_ASAP7_75t_L out_1 (.A(qn[1]), .Y(q[1]));' \
+		'  INVx1_ASAP7_75t_L out_2 (.A(qn[2]), .Y(q[2]));' \
+		'endmodule' > $@
+
+selftest-clock-gating: $(clock_gating_small)
+	$(PYTHON) scripts/clock_gate_share.py --clock clk $(clock_gating_small)
+	sed 's/\.CLK(gated)/.CLK(gated_open)/' $(clock_gating_small) > $(selftest_build)/clock_gating_undriven.v
+	@$(call expect_failure,$(PYTHON) scripts/clock_gate_share.py --clock clk $(selftest_build)/clock_gating_undriven.v,$(selftest_build)/clock_gating_undriven.log,flip-flop clock undriven)

@@ -50,6 +50,7 @@ module back_output_merger_tb;
     output_merger dut (
         .clk                (clk),
         .rst_n              (rst_n),
+        .scan_en            (1'b0),
         .in_valid           (in_valid),
         .in_last            (in_last),
         .in_slot_valid      (in_slot_valid),

@@ -148,6 +148,7 @@ module back_register_port_tb;
     ) u_table_loader (
         .clk          (core_clk),
         .rst_n        (core_reset_n),
+        .scan_en      (1'b0),
         .access_valid (access_valid),
         .access_we    (access_we),
         .access_addr  (access_addr),

@@ -50,6 +50,7 @@ module back_result_fifo_tb;
     ) dut (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (1'b0),
         .in_group_valid (in_group_valid),
         .in_group_last  (in_group_last),
         .in_slot_valid  (in_slot_valid),

@@ -68,6 +68,7 @@ module front_chain #(
   stream_ingress u_ingress (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tlast  (s_axis_tlast),
@@ -86,6 +87,7 @@ module front_chain #(
   beat_buffer u_beat_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (beat_valid),
     .in_ready  (beat_ready),
     .in_data   (beat_data),
@@ -102,6 +104,7 @@ module front_chain #(
   byte_classifier u_classifier (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .in_valid       (buffer_valid),
     .in_ready       (buffer_ready),
     .in_data        (buffer_data),

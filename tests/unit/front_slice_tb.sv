@@ -27,6 +27,7 @@ module front_slice_tb;
   stream_ingress u_ingress (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tlast  (s_axis_tlast),
@@ -58,6 +59,7 @@ module front_slice_tb;
   beat_buffer u_beat_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
     .in_data   (in_data),
