@@ -6,9 +6,9 @@ ROUTER_HOOKS ?=
 export ROUTE_SLACK_FLOOR ROUTER_HOOKS
 
 backend_inputs := flow/backend.tcl $(FLOW_SDC) $(ROUTER_HOOKS)
-cts_inputs := flow/cts.tcl $(backend_inputs)
-route_inputs := flow/route.tcl $(backend_inputs)
-eco_inputs := flow/eco.tcl $(backend_inputs)
+cts_inputs := flow/cts.tcl flow/trunk_access.tcl $(backend_inputs)
+route_inputs := flow/route.tcl flow/trunk_access.tcl $(backend_inputs)
+eco_inputs := flow/eco.tcl flow/trunk_access.tcl $(backend_inputs)
 
 $(eval $(call flow_stage,7_cts,flow/cts.tcl,6_detail_place,$(cts_inputs)))
 $(eval $(call flow_stage,8_route,flow/route.tcl,7_cts,$(route_inputs)))

@@ -168,12 +168,19 @@ proc size_clock_drivers {} {
                 continue
             }
             set inst [$driver getInst]
-            set step [lsearch $buffer_ladder [[$inst getMaster] getName]]
-            if {$step < 0 || $step == [llength $buffer_ladder] - 1} {
+            set master [[$inst getMaster] getName]
+            set step [lsearch $buffer_ladder $master]
+            if {$step >= 0 && $step < [llength $buffer_ladder] - 1} {
+                set larger [lindex $buffer_ladder [expr {$step + 1}]]
+            } elseif {[regexp {^ICGx([1-4])_(ASAP7_75t_[A-Z]+)$} $master -> size flavor]} {
+                # a clock gate drives the root of its own tree, and the
+                # wrapper's x1 can be too weak for it
+                set larger ICGx[expr {$size + 1}]_$flavor
+            } else {
                 continue
             }
             if {[net_slew $name] > $tree_slew_aim} {
-                $inst swapMaster [$db findMaster [lindex $buffer_ladder [expr {$step + 1}]]]
+                $inst swapMaster [$db findMaster $larger]
                 incr sized
             }
         }

@@ -249,6 +249,13 @@ if {[info commands balance_clock_tree] ne ""} {
 }
 size_clock_drivers
 move_trunk_cells
+source [file join [file dirname [info script]] trunk_access.tcl]
+
+# the moves lengthen some nets below the clock gates, so the drivers are sized
+# again and the cells they grew are placed once more
+estimate_parasitics -placement
+size_clock_drivers
+place_trunk_access
 estimate_parasitics -placement
 report_clock_tree
 report_corner_timing

@@ -54,6 +54,9 @@ if {$hold_slack < 0} {
     repair_timing -hold -hold_margin 0
 }
 
+# trunk cells that the repairs grew go back onto free track crossings
+source [file join [file dirname [info script]] trunk_access.tcl]
+
 # Cells that the repairs left as they were are locked for the legalizer, so
 # only new and resized cells move and the rest of the routing stands.
 set locked {}

@@ -80,6 +80,9 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# cells that the repairs grew or added go onto track crossings before the
+# band check, which would otherwise meet a fixed cell grown into a band
+source [file join [file dirname [info script]] trunk_access.tcl]
 move_trunk_cells
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -14,10 +14,11 @@ SCAN_NETLIST ?= $(CHECK_VIEWS)/galeforce_pce.v
 CHECK_CORNERS ?= SS FF TT
 CHECK_MODES ?= func shift
 
-.PHONY: checks check-clock-slew check-clock-layers check-m7 check-vt check-scan-verilator check-selftest \
+.PHONY: checks check-clock-gating-final check-clock-slew check-clock-layers check-m7 check-vt check-scan-verilator check-selftest \
 	selftest-layout selftest-clock-slew selftest-scan-verilator selftest-abstract selftest-floorplan
 
-checks: check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan
+checks: check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan check-clock-gating-final \
+	check-abstract-drc check-liberty clock-figures
 
 check-clock-slew:
 	@mkdir -p $(CHECKS_BUILD)
@@ -139,6 +140,11 @@ selftest-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 check-clock-gating: NETLIST ?= $(SYNTH_NETLIST)
 check-clock-gating:
 	$(PYTHON) scripts/clock_gate_share.py $(NETLIST)
+
+# the same share on the final netlist, with the tree's buffers and the scan cells
+check-clock-gating-final:
+	@mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) scripts/clock_gate_share.py $(VIEW_DIR)/$(TOP).v | tee $(CHECKS_BUILD)/clock_gating.txt
 
 # a small netlist with a gate, a buffer and an inverter must pass, and a copy whose gated flop has an undriven clock must fail
 clock_gating_small := $(selftest_build)/clock_gating_small.v
