@@ -12,8 +12,9 @@ Ports
 -----
 
 Every input port goes straight into a flip-flop, and every output port is driven
-straight from a flip-flop. The stream ports run on ``core_clk``, the register
-port on ``reg_clk``.
+straight from a flip-flop, with no logic between them. In the layout a buffer
+stands at every port between the pin and its flip-flop. The stream ports run on
+``core_clk``, the register port on ``reg_clk``.
 
 .. list-table::
    :header-rows: 1

@@ -66,8 +66,8 @@ router markers                           0                 0
 The rest cannot be reached by placement. In this database M3 tracks lie at
 x = 9 + 36k nm and M5 tracks at x = 12 + 48k nm, which come no closer than
 3 nm; M2 and M4 stay 3 nm apart at best, and M4 and M6 4 nm. So every pin's
-stack keeps some nanometres of wire on M2 to M5, and 1,363 stacks of about
-34 nm each make most of what is left. The item stays in ``signoff/pending``
+stack keeps some nanometres of wire on M2 to M5; in a trial on the earlier
+RTL, 1,363 stacks of about 34 nm each made most of what was left. The item stays in ``signoff/pending``
 with its four attempts. The flow's setup slack moved by up to 20 ps between
 otherwise equal trials of the cell moves, so the difference in setup between
 the two runs is not taken as a gain of the moves.
