@@ -21,4 +21,8 @@ Run                            Stage reached                WNS (ps)  TNS (ns)  
 ``route-frozen`` (5b5cbe3)     detailed route, views, GDS   +34.6     0         +7.1    0         0      24,720 (52.7%)
 ``signoff-1`` (a609810)        whole sign-off               n/a       n/a       -107    0         0      24,720 (52.7%)
 ``route-ports`` (c12d8ac)      whole sign-off               +26.0     0         +9.4    0         1,995  24,769 (52.9%)
+``route-grid`` (32c6f85)       sign-off drc, ir and timing  +37.0     0         +5.4    0         0      24,818 (53%)
+``route-fifo-grid`` (36c360b)  sign-off ir                  n/a       n/a       n/a     0         n/a    n/a
+``route-gates`` (ad43dfd)      detailed route, views, GDS   +14.0     0         +6.0    0         n/a    n/a
+``route-trunk`` (88e050d)      detailed route, views, GDS   +33.9     0         +8.8    0         n/a    23,985 (51%)
 =============================  ===========================  ========  ========  ======  ========  =====  ===================
