@@ -50,12 +50,13 @@ $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc: constraints/$(1).sdc scripts/handoff_sdc.tc
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
-# A failing verdict stops the hand-off and leaves the report beside the
-# target, so that a second run does not take it as made.
+# The report goes to the chip with its verdict, pass or fail, since the trunk
+# item may be open at a release; the check itself fails in make checks.
 $(HANDOFF_DIR)/$(TOP).clock_layers.txt: $(HANDOFF_VIEWS)/$(TOP).def scripts/clock_layers.py scripts/lefdef.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/clock_layers.py $< > $@.new 2>&1 \
-		|| { cat $@.new; echo "handoff: the clock layer check failed, report in $@.new"; exit 1; }
+	$(PYTHON) scripts/clock_layers.py $< > $@.new 2>&1; status=$$?; \
+		grep -q -E '^(PASS|FAIL): ' $@.new || { cat $@.new; echo "handoff: the clock layer report has no verdict"; exit 1; }; \
+		[ $$status -le 1 ] || { cat $@.new; exit 1; }
 	mv $@.new $@
 	@tail -n 1 $@
 
