@@ -88,7 +88,9 @@ set_input_delay {*}$reg_edge -min 0 $register_inputs
 set_output_delay {*}$reg_edge -max $port_budget $register_outputs
 set_output_delay {*}$reg_edge -min 0 $register_outputs
 
-# The held request registers reach the core's access registers only through their D pins,
-# which a scan flip-flop ignores while scan_en is high, so their hold check has no meaning in
-# this mode; the chains cross between the clocks at the lockup latches, which keep theirs.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_pins {u_control.access_*/D}]
+# The held request registers reach the core's access registers and the first stage of the
+# request synchronizer only through their D pins, which a scan flip-flop ignores while scan_en
+# is high, so their hold check has no meaning in this mode; the chains cross between the clocks
+# at the lockup latches, which keep theirs.
+set_false_path -hold -from [get_clocks reg_clk] \
+    -to [get_pins {u_control.access_*/D u_control.u_request_sync.stage1_reg*/D}]
