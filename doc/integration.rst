@@ -1,0 +1,396 @@
+Galeforce-PCE integration
+=========================
+
+Galeforce-PCE is a flat hard block on ASAP7 with 14 SRAM macros, placed once
+per scan pipeline, 16 times on the chip. It runs its datapath on ``core_clk``
+at 1.05 GHz and its register port on ``reg_clk`` at 200 MHz. This document
+gives what the chip needs to place, route, power, clock and time the copies.
+The behaviour at the ports is specified in *Galeforce-PCE interface* and the
+design behind it in *Galeforce-PCE specification*.
+
+Layout figures below come from run ``route-grid`` and name it. They are to be
+taken again from the run that is handed off.
+
+Outline
+-------
+
+The origin is the lower-left corner of the die. The abstract has no ``ORIGIN``
+offset and its ``FOREIGN`` point is at 0, 0.
+
+=======================  ====================================  ==================
+Box                      Corners (um)                          Size (um)
+=======================  ====================================  ==================
+die                      (0, 0) to (270.54, 180.36)            270.54 x 180.36
+core rows                (2.16, 2.16) to (268.38, 178.20)      266.22 x 176.04
+=======================  ====================================  ==================
+
+The core holds 652 rows of 0.27 um, each of 4,930 sites of 0.054 um, and is
+inset by 2.16 um (eight rows) on every side. The die area is 48,794.6 um2.
+
+The block's track grids start at the kit's offsets from its origin: M4 at
+y = 0.012 + 0.048 n, M5 at x = 0.012 + 0.048 n and M7 at x = 0.016 + 0.064 n.
+A copy whose origin lies on a multiple of 0.192 um in x and of 0.048 um in y,
+on a chip whose tracks have the same offsets, keeps every pin and every
+reserved M7 track on the chip's tracks.
+
+The abstract carries no ``SYMMETRY`` statement, so the orientation of each
+copy is set in the chip's placement.
+
+===========  ==========  ============================================================
+Orientation  Allowed     Reason
+===========  ==========  ============================================================
+R0           yes         the orientation in which the views were written and checked
+MX           yes         x is kept, so the M7 bands and M9 straps stay in place and
+                         the south pins move to the north edge on the same tracks
+MY, R180     no          the bands are not symmetric about the die's centre line, and
+                         mirrored they fall 0.300 um off, between the M7 tracks of an
+                         R0 copy at the same x
+R90, R270    no          the bands would lie across M7's routing direction
+===========  ==========  ============================================================
+
+Only R0 was checked with chip wires in the bands (see `M7 reservation`_); MX
+is allowed by the geometry alone.
+
+Pins
+----
+
+There are 837 signal pins, all on the west, east and south edges, and none
+on the north edge. Each pin is a 0.024 um by 0.084 um shape at the die edge,
+on M4 on the west and east edges and on M5 on the south edge. The groups and
+their spans are set in ``flow/pin_order.cfg``. Within a span the ports are
+spread evenly in the order given and then moved to the nearest track, so the
+pitch alternates between two track multiples. Positions are the pin centres
+along the edge, from the lower or left end, on ``route-grid``.
+
+=====  =====  ========================================================  ==================  ============
+Edge   Layer  Ports, in order                                           Position (um)       Pitch (um)
+=====  =====  ========================================================  ==================  ============
+west   M4     ``s_axis_tdata[0:255]``                                   52.140 to 121.356   0.240, 0.288
+west   M4     ``s_axis_tkeep[0:31]``                                    121.644 to 130.044  0.240, 0.288
+west   M4     ``s_axis_tlast``, ``s_axis_tvalid``,                      130.332 to 130.860  0.240, 0.288
+              ``s_axis_tready``
+east   M4     slot 1: ``m_axis_value[128:255]``,                        3.228 to 60.780     0.384, 0.432
+              ``m_axis_column[8:15]``, ``m_axis_status[4:7]``
+east   M4     slot 2: ``m_axis_value[256:383]``,                        61.212 to 117.708   0.384, 0.432
+              ``m_axis_column[16:23]``, ``m_axis_status[8:11]``
+east   M4     ``m_axis_slot_valid[0:2]``, ``m_axis_slot_record[0:2]``,  118.140 to 121.788  0.384, 0.432
+              ``m_axis_tvalid``, ``m_axis_tready``,
+              ``m_axis_tlast``, ``m_axis_restart``
+east   M4     slot 0: ``m_axis_value[0:127]``,                          122.220 to 179.772  0.384, 0.432
+              ``m_axis_column[0:7]``, ``m_axis_status[0:3]``
+south  M5     ``reg_addr[0:11]``, ``reg_wdata[0:31]``, ``reg_we``,      40.428 to 109.548   0.864
+              ``reg_req``, ``reg_ack``, ``reg_rdata[0:31]``,
+              ``reg_rst_n``, ``reg_clk``
+south  M5     ``core_rst_n``, ``core_clk``                              115.020, 121.020    6.000
+south  M5     ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``        145.980 to 209.004  1.968, 2.016
+=====  =====  ========================================================  ==================  ============
+
+The west edge carries 291 pins, the east edge 430 and the south edge 116. The
+full list, one line a port with its name, edge, layer and position, is the
+pin order view ``galeforce_pce.pins``.
+
+M7 reservation
+--------------
+
+One third of the M7 tracks over the block belong to the chip, for its buses
+between pipelines. They lie in 22 vertical bands that run the full height of
+the die. The block draws nothing on M7 inside them, and the abstract
+obstructs M7 everywhere else.
+
+The positions follow from ``flow/settings.tcl``. The die holds 4,227 M7 tracks
+(x = 0.016 + 0.064 n). They are split into 22 periods of 192 tracks, and each
+period has a band of 65 tracks (a third, rounded up) in its middle, from its
+track 63 to its track 127. A band's edges lie a quarter pitch (0.016 um)
+outside its outer tracks.
+
+===============================  ===========================================
+Item                             Value
+===============================  ===========================================
+bands                            22, band k from x = 4.032 + 12.288 k to
+                                 x = 8.160 + 12.288 k (k = 0 to 21)
+width, pitch                     4.128 um, 12.288 um
+tracks in band k                 192 k + 63 to 192 k + 127, 65 tracks
+first and last band              4.032 to 8.160 um, 262.080 to 266.208 um
+reserved tracks                  1,430 of 4,227 (33.83%)
+===============================  ===========================================
+
+These 22 boxes agree with the 22 M7 blockages in the ``route-grid`` DEF and
+with the 22 openings between the 23 M7 obstruction strips of its abstract.
+
+The chip may route M7 wires in the vertical direction on the kit's M7 tracks
+inside the bands, and nothing else on M7 over the block. M6 and M8 are
+obstructed over the whole die, so a wire in a band crosses the block without
+a via. The check ``make check-abstract-drc`` draws a 32 nm wire on every band
+track (1,430 wires), merges them with the block's GDS and runs the kit's deck
+on M6 to M8 around them. On ``route-grid`` it found no marker on a test wire
+and no short to the block's M7, V6 or V7, and the nearest block M7 lay 96 nm
+from a test wire.
+
+Power
+-----
+
+The block's only supply pins are its M9 straps. They are vertical, 1.6 um
+wide and span y = 2.151 to 178.209 um. VDD and VSS alternate every
+12.288 um (one band period), so each net repeats every 24.576 um. Each strap
+is centred on the period boundary between two bands, in the free tracks.
+
+=====  =====  ========================================================================
+Net    Count  Strap centres, x (um)
+=====  =====  ========================================================================
+VDD    11     12.304, 36.880, 61.456, 86.032, 110.608, 135.184, 159.760, 184.336,
+              208.912, 233.488, 258.064
+VSS    10     24.592, 49.168, 73.744, 98.320, 122.896, 147.472, 172.048, 196.624,
+              221.200, 245.776
+=====  =====  ========================================================================
+
+Below them, and internal to the block, are horizontal M8 straps 1.6 um wide
+(16 per net, VDD at y = 5.565 + 10.8 n and VSS at y = 10.965 + 10.8 n), two
+M7 stripes of 0.544 um under each M9 strap and outside the bands, straps on
+M6 and M5 at 5.4 um and followpins on M1 and M2. None of these is a pin, and
+the abstract obstructs M8 and M9 over the whole die.
+
+The chip's mesh must land on the M9 straps, along their length, with VDD on
+VDD and VSS on VSS. The block has no supply pin below M9.
+
+The sign-off IR check fed each rail over its M9 pin shapes as ideal sources
+(VDD over 11 shapes, VSS over 10) and took each SRAM macro as 2 mW. On
+``route-grid`` it gave a static drop of 3.141% on VDD (22.0 mV, at
+``u_result_fifo.u_ram_d0_1.u_macro``) and 2.748% on VSS (19.2 mV, at
+``u_result_fifo.u_ram_d0_0.u_macro``), against a limit of 3% per rail, at
+0.7 V and a total power of 117.65 mW. VDD is over the limit on that run. The chip's own
+drop up to the M9 straps adds to these figures, and so does the strap's
+resistance wherever the chip feeds a strap at fewer points than its length.
+
+Clocks
+------
+
+Both clock ports are on the south edge, ``core_clk`` at x = 121.020 um and
+``reg_clk`` at x = 109.548 um. The block was timed with every input port,
+the clock ports among them, driven by a ``BUFx4_ASAP7_75t_R``. On
+``route-grid`` that driver gives a transition at the port of 20.0 ps on
+``core_clk`` and 48.8 ps on ``reg_clk`` at SS (10.2 ps and 23.6 ps at FF).
+The chip's clock edge at each port should be no slower. The constraints limit
+the transition at every clock pin inside the block to 60 ps.
+
+The figures below are the rising-edge latency from the clock port to each
+sink, from ``make clock-figures`` on ``route-grid`` with the port driven by an
+ideal edge. Registers count every flip-flop and latch clock pin (clock gates
+are tree cells). "With" holds the functional mode's derates and "without"
+none, and skew is the latest late arrival less the earliest early one.
+
+======  ============  =========  =====  ==============  ======  ==============  ======
+Corner  Clock         Sinks      Count  With (ps)       Skew    Without (ps)    Skew
+======  ============  =========  =====  ==============  ======  ==============  ======
+SS      ``core_clk``  registers  15942  225.2 to 302.8  77.6    237.1 to 278.1  41.0
+SS      ``core_clk``  macros     22     224.2 to 294.1  70.0    236.0 to 270.9  35.0
+SS      ``reg_clk``   registers  90     78.9 to 101.2   22.3    83.0 to 93.1    10.1
+FF      ``core_clk``  registers  15942  135.9 to 180.9  44.9    143.1 to 172.3  29.2
+FF      ``core_clk``  macros     22     137.6 to 181.0  43.4    144.9 to 172.4  27.6
+FF      ``reg_clk``   registers  90     51.5 to 63.3    11.8    54.2 to 60.3    6.1
+======  ============  =========  =====  ==============  ======  ==============  ======
+
+The 22 macro clock pins belong to the 14 macros and are fed by the
+``core_clk`` tree. No macro is on ``reg_clk``, whose 90 sinks are 86
+flip-flops and the 4 scan lockup latches. The timing model refers every arc
+to the clock port and already holds this latency. The chip's tree builder
+takes it as the insertion delay behind each copy's clock pin, and the chip's
+timing does not add it again.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each enters
+a two-flop synchronizer in its own domain, and ``core_rst_n`` a second one on
+``reg_clk``. Each reset must be held low for at least 32 ``core_clk`` cycles
+and at least 6 ``reg_clk`` cycles, with both clocks running
+(*Galeforce-PCE interface*, section Resets, which *Galeforce-PCE
+specification*, section Resets, derives). The constraints bound the delay from
+each reset port to its synchronizers to one ``core_clk`` period (952 ps) and
+check no hold on it, so the chip may assert and release either reset in any
+phase of either clock.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``, given in
+*Galeforce-PCE interface*, section Register port. The host sets
+``reg_addr``, ``reg_we`` and ``reg_wdata``, raises ``reg_req`` and holds all
+four until ``reg_ack`` rises. Read data on ``reg_rdata`` is valid while
+``reg_ack`` is high (0 for a write). The host then drops ``reg_req``, the
+block drops ``reg_ack``, and the next request may be raised once ``reg_ack``
+is low. The inputs and outputs each have a budget of 2,000 ps of the 5 ns
+period outside the block (see `Constraints`_).
+
+Two cases at resets matter to the chip's host. An acknowledge that rises at
+the first or second ``reg_clk`` edge after ``core_rst_n`` falls reports an
+access that the reset then clears. A request still held after a
+register-port reset is served again. Both are given in *Galeforce-PCE
+interface*, section Where requests meet.
+
+Output stream restart
+---------------------
+
+``m_axis_restart`` is 1 on the first output beat after a core reset ends, the
+first beat after power-up included, and 0 on every other beat. When the
+receiver sees it, it must drop any unfinished record that it holds, because
+the core reset cut that record and will not end it. Record numbering, and with
+it ``m_axis_slot_record``, starts again from 0 on that beat. A register-port
+reset does not touch the output stream.
+
+Scan
+----
+
+====================  ===  =====  =================================================
+Port                  Dir  Width  Use
+====================  ===  =====  =================================================
+``scan_en``           in   1      shift enable, and test enable of every clock gate
+``scan_in[15:0]``     in   16     chain inputs, ``scan_in[i]`` starts chain i
+``scan_out[15:0]``    out  16     chain outputs, ``scan_out[i]`` ends chain i
+====================  ===  =====  =================================================
+
+The 16,028 registers form 16 chains of 1,001 to 1,002 registers (12 of 1,002
+and 4 of 1,001 on ``route-grid``). Chains 3 to 6 start with the ``reg_clk``
+registers (24, 32, 28 and 2 of them) and pass to their ``core_clk`` registers
+through one lockup latch each (``DLLx1_ASAP7_75t_R``, ``scan_lockup_3`` to
+``scan_lockup_6``), clocked by ``reg_clk``. Each register passes its scan data
+on from its inverting output, so the data is inverted at every register. The
+order of every chain is written to ``scan_chains.txt`` in the flow folder when
+the chains are stitched (``make place``).
+
+In shift both clocks run at 10 ns (100 MHz) and are driven in phase,
+``scan_en`` is 1, and both resets are held high. The shift constraints give
+the scan ports, and every other port, 3 ns of the 10 ns period outside the
+block. On ``route-grid`` the sign-off command gave a shift setup slack of
++4.768 ns at SS and a hold slack of +5.4 ps at FF.
+
+Neither mode times a change of ``scan_en``. The functional constraints hold it
+at 0 and the shift constraints at 1 by case analysis, and its input budget of
+0.3 of the period (285.6 ps functional, 3 ns shift) applies only to those
+constant values. A change of ``scan_en`` must therefore settle through the
+block's scan-enable tree before the next active clock edge, and the chip's
+test timing allows for it. No figure for that delay is given here.
+
+Views
+-----
+
+``make views`` writes the layout views into ``build/flow/views``.
+``make handoff`` runs ``make views``, then copies the chip's set into
+``build/flow/handoff``, writes the files the views lack and lists the
+checksums in ``SHA256SUMS``.
+
+=====================================  =======  ===============================================
+File                                   Target   Use
+=====================================  =======  ===============================================
+``galeforce_pce.lef``                  views    abstract with the signal pins, the M9 supply
+                                                pins and obstructions on every layer except
+                                                the M7 bands
+``galeforce_pce.gds``                  views    layout, with the SRAM macros as black boxes
+``galeforce_pce.v``                    views    netlist without fillers, decaps and taps
+``galeforce_pce.pins``                 views    pin order, with name, edge, layer and position
+``galeforce_pce_<corner>.lib``         views    timing model at SS and at FF, each written in
+                                                a session that holds its corner alone
+``galeforce_pce_<corner>.spef``        views    parasitics from the kit's one set of extraction
+                                                rules, the same at both corners
+``galeforce_pce_<mode>_<corner>.sdc``  handoff  constraints of ``func`` and ``shift`` resolved
+                                                at SS and FF, with the port budgets fixed
+                                                against the routed tree, without driving
+                                                cells, and standing alone
+``galeforce_pce.clock_layers.txt``     handoff  clock layer report, the share of the
+                                                ``core_clk`` trunk wire on M6 and M7
+=====================================  =======  ===============================================
+
+The views folder also holds the DEF and database of the layout and a plain
+copy of each mode's constraints (``galeforce_pce_func.sdc``,
+``galeforce_pce_shift.sdc``). These copies source a file of the sign-off
+command (``/opt/signoff/sdc.tcl``) to place the port budgets, so the chip
+takes the resolved files.
+
+A Liberty model is written at SS and at FF in separate sessions, because with
+both corners loaded the fast model would take the slow clock-to-output delays.
+Each is made from the functional constraints without their driving-cell
+lines, so no arc counts a driver on the clock port. There is no model of the
+shift mode.
+
+The clock layer report goes to the chip with its verdict, and only a report
+that cannot be read stops ``make handoff``. On ``route-grid`` it reads 98.56%
+on M6 and M7 (136.9 um of short jogs on M2 to M5 at the trunk buffers' pins),
+which is an open item.
+
+Three more targets check the set and write their reports into the hand-off
+folder: ``make check-abstract-drc`` (chip wires in the bands, see
+`M7 reservation`_), ``make clock-figures`` (see `Clocks`_) and
+``make check-liberty`` (see `Timing model against the layout`_).
+
+Constraints
+~~~~~~~~~~~
+
+The functional budgets outside the block are counted from the mean clock
+arrival at the block's registers, with a minimum of 0 on every port.
+
+=======================================================================  ============  ================
+Ports                                                                    Clock         Max (ps)
+=======================================================================  ============  ================
+``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid``  ``core_clk``  380 in
+``s_axis_tready``                                                        ``core_clk``  380 out
+``m_axis_*`` outputs                                                     ``core_clk``  430 out
+``m_axis_tready``                                                        ``core_clk``  430 in
+``scan_en``, ``scan_in``, ``scan_out``                                   ``core_clk``  285.6 in and out
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``                     ``reg_clk``   2,000 in
+``reg_ack``, ``reg_rdata``                                               ``reg_clk``   2,000 out
+=======================================================================  ============  ================
+
+The block was timed with 4 fF on every output and 10 fF on the output
+stream. The two clocks are asynchronous, and each crossing inside the block
+has a maximum delay of one ``core_clk`` period.
+
+SRAM macros
+~~~~~~~~~~~
+
+The GDS holds no layout for the SRAM macros. The 14 instances of
+``fakeram7_64x256``, ``fakeram_256x64``, ``fakeram_256x128`` and
+``fakeregfile_128x64`` are empty cells of those names, placed and oriented,
+and the chip merges the macros' own GDS into them.
+
+The macros have typical timing views only. The block's internal setup and hold
+slack on every macro path, its power and its IR drop (2 mW per macro) rest on
+them and are estimates. The model's interface arcs do not, because every port
+meets a flip-flop through a buffer. The macro clock-pin latencies above use the
+typical pin capacitance.
+
+Timing model against the layout
+-------------------------------
+
+``make check-liberty`` times the layout at each corner with its SPEF and the
+functional constraints, and compares every interface arc with the model. An
+arc fails where the two differ by more than 5 ps and by more than 1% of the
+layout's value. On ``route-grid`` all 3,328 arcs of each corner were within
+that limit, the largest difference being 0.8 ps.
+
+==============  =========================  =====  ================  =========  ================  =========
+Group           Arc                        Arcs   SS model, ps      SS diff    FF model, ps      FF diff
+==============  =========================  =====  ================  =========  ================  =========
+input stream    setup                      580    -97.6 to -16.9    +0.0       -73.0 to -47.0    -0.0
+input stream    hold                       580    132.4 to 183.2    +0.0       92.2 to 119.6     +0.0
+input stream    clock to output, late      2      500.5 to 500.8    +0.8       275.6 to 277.2    +0.4
+input stream    clock to output, early     2      466.1 to 467.1    -0.0       259.6 to 261.2    -0.0
+output stream   setup                      2      93.0 to 109.0     -0.0       38.4 to 42.7      -0.0
+output stream   hold                       2      173.0 to 179.3    -0.0       113.8 to 117.4    +0.0
+output stream   clock to output, late      858    390.9 to 484.0    +0.7       227.3 to 268.9    +0.5
+output stream   clock to output, early     858    370.6 to 462.7    -0.4       217.4 to 258.3    -0.2
+register port   setup                      92     8.4 to 126.1      +0.0       -7.8 to 44.7      -0.0
+register port   hold                       92     -55.2 to 48.7     +0.0       -12.7 to 40.4     -0.0
+register port   clock to output, late      66     214.1 to 318.3    +0.4       120.1 to 167.1    +0.2
+register port   clock to output, early     66     202.7 to 305.2    -0.3       114.0 to 160.7    -0.1
+scan            setup                      32     -115.7 to 26.9    +0.0       -80.6 to 0.8      -0.0
+scan            hold                       32     29.8 to 195.3     +0.0       23.3 to 124.8     +0.0
+scan            clock to output, late      32     378.3 to 665.9    +0.7       216.7 to 368.5    +0.5
+scan            clock to output, early     32     358.7 to 619.9    -0.6       207.2 to 345.1    -0.2
+==============  =========================  =====  ================  =========  ================  =========
+
+The input stream group includes ``s_axis_tready`` and the output stream group
+``m_axis_tready``. Clock and data ports are driven by ideal edges and the
+outputs carry the constraints' loads. The setup and hold arcs hold the
+functional mode's derates, and the clock-to-output arcs hold none. The chip
+applies its own derates to the model's arcs, as to any cell. The scan arcs are
+those of the functional mode, and the shift mode has no model, so the chip
+times shift from the netlist, the SPEF and the resolved shift constraints.
