@@ -8,8 +8,8 @@ gives what the chip needs to place, route, power, clock and time the copies.
 The behaviour at the ports is specified in *Galeforce-PCE interface* and the
 design behind it in *Galeforce-PCE specification*.
 
-Layout figures below come from run ``route-grid`` and name it. They are to be
-taken again from the run that is handed off.
+Layout figures below come from the closing run ``signoff-3`` (commit
+7388777), the layout of release 1.0, unless another run is named.
 
 Outline
 -------
@@ -60,7 +60,7 @@ on M4 on the west and east edges and on M5 on the south edge. The groups and
 their spans are set in ``flow/pin_order.cfg``. Within a span the ports are
 spread evenly in the order given and then moved to the nearest track, so the
 pitch alternates between two track multiples. Positions are the pin centres
-along the edge, from the lower or left end, on ``route-grid``.
+along the edge, from the lower or left end, on ``signoff-3``.
 
 =====  =====  ========================================================  ==================  ============
 Edge   Layer  Ports, in order                                           Position (um)       Pitch (um)
@@ -114,7 +114,7 @@ first and last band              4.032 to 8.160 um, 262.080 to 266.208 um
 reserved tracks                  1,430 of 4,227 (33.83%)
 ===============================  ===========================================
 
-These 22 boxes agree with the 22 M7 blockages in the ``route-grid`` DEF and
+These 22 boxes agree with the 22 M7 blockages in the ``signoff-3`` DEF and
 with the 22 openings between the 23 M7 obstruction strips of its abstract.
 
 The chip may route M7 wires in the vertical direction on the kit's M7 tracks
@@ -122,7 +122,7 @@ inside the bands, and nothing else on M7 over the block. M6 and M8 are
 obstructed over the whole die, so a wire in a band crosses the block without
 a via. The check ``make check-abstract-drc`` draws a 32 nm wire on every band
 track (1,430 wires), merges them with the block's GDS and runs the kit's deck
-on M6 to M8 around them. On ``route-grid`` it found no marker on a test wire
+on M6 to M8 around them. On ``signoff-3`` it found no marker on a test wire
 and no short to the block's M7, V6 or V7, and the nearest block M7 lay 96 nm
 from a test wire.
 
@@ -154,12 +154,13 @@ VDD and VSS on VSS. The block has no supply pin below M9.
 
 The sign-off IR check fed each rail over its M9 pin shapes as ideal sources
 (VDD over 11 shapes, VSS over 10) and took each SRAM macro as 2 mW. On
-``route-grid`` it gave a static drop of 3.141% on VDD (22.0 mV, at
-``u_result_fifo.u_ram_d0_1.u_macro``) and 2.748% on VSS (19.2 mV, at
-``u_result_fifo.u_ram_d0_0.u_macro``), against a limit of 3% per rail, at
-0.7 V and a total power of 117.65 mW. VDD is over the limit on that run. The chip's own
-drop up to the M9 straps adds to these figures, and so does the strap's
-resistance wherever the chip feeds a strap at fewer points than its length.
+``signoff-3`` it gave a static drop of 2.34% on VDD (16.4 mV, at
+``u_result_fifo.u_ram_ts_0.u_macro``) and 1.76% on VSS (12.4 mV, at
+``u_result_fifo.lane_1.u_ram_d1_0.u_macro``), against a limit of 3% per
+rail, at 0.7 V and a workload power of 110.87 mW at TT. The worst points lie
+at the result FIFO macros near the east edge. The chip's own drop up to the
+M9 straps adds to these figures, and so does the strap's resistance wherever
+the chip feeds a strap at fewer points than its length.
 
 Clocks
 ------
@@ -167,13 +168,15 @@ Clocks
 Both clock ports are on the south edge, ``core_clk`` at x = 121.020 um and
 ``reg_clk`` at x = 109.548 um. The block was timed with every input port,
 the clock ports among them, driven by a ``BUFx4_ASAP7_75t_R``. On
-``route-grid`` that driver gives a transition at the port of 20.0 ps on
-``core_clk`` and 48.8 ps on ``reg_clk`` at SS (10.2 ps and 23.6 ps at FF).
+``route-grid`` that driver gave a transition at the port of 20.0 ps on
+``core_clk`` and 48.8 ps on ``reg_clk`` at SS (10.2 ps and 23.6 ps at FF), in
+a session of its own that no make target repeats; the pin and its port buffer
+are the same in ``signoff-3``.
 The chip's clock edge at each port should be no slower. The constraints limit
 the transition at every clock pin inside the block to 60 ps.
 
 The figures below are the rising-edge latency from the clock port to each
-sink, from ``make clock-figures`` on ``route-grid`` with the port driven by an
+sink, from ``make clock-figures`` on ``signoff-3`` with the port driven by an
 ideal edge. Registers count every flip-flop and latch clock pin (clock gates
 are tree cells). "With" holds the functional mode's derates and "without"
 none, and skew is the latest late arrival less the earliest early one.
@@ -181,13 +184,16 @@ none, and skew is the latest late arrival less the earliest early one.
 ======  ============  =========  =====  ==============  ======  ==============  ======
 Corner  Clock         Sinks      Count  With (ps)       Skew    Without (ps)    Skew
 ======  ============  =========  =====  ==============  ======  ==============  ======
-SS      ``core_clk``  registers  15942  225.2 to 302.8  77.6    237.1 to 278.1  41.0
-SS      ``core_clk``  macros     22     224.2 to 294.1  70.0    236.0 to 270.9  35.0
-SS      ``reg_clk``   registers  90     78.9 to 101.2   22.3    83.0 to 93.1    10.1
-FF      ``core_clk``  registers  15942  135.9 to 180.9  44.9    143.1 to 172.3  29.2
-FF      ``core_clk``  macros     22     137.6 to 181.0  43.4    144.9 to 172.4  27.6
-FF      ``reg_clk``   registers  90     51.5 to 63.3    11.8    54.2 to 60.3    6.1
+SS      ``core_clk``  registers  15942  251.5 to 352.8  101.4   264.7 to 324.4  59.7
+SS      ``core_clk``  macros     22     262.3 to 340.4  78.1    276.1 to 313.6  37.5
+SS      ``reg_clk``   registers  90     71.4 to 93.8    22.4    75.1 to 86.3    11.2
+FF      ``core_clk``  registers  15942  150.1 to 203.4  53.3    158.0 to 193.7  35.7
+FF      ``core_clk``  macros     22     165.1 to 205.4  40.3    173.8 to 195.6  21.9
+FF      ``reg_clk``   registers  90     46.9 to 58.8    11.9    49.4 to 56.0    6.6
 ======  ============  =========  =====  ==============  ======  ==============  ======
+
+The spread at the ``core_clk`` registers is wider than at a free-running tree
+because 204 clock gates each root a tree of their own below the gate.
 
 The 22 macro clock pins belong to the 14 macros and are fed by the
 ``core_clk`` tree. No macro is on ``reg_clk``, whose 90 sinks are 86
@@ -249,8 +255,8 @@ Port                  Dir  Width  Use
 ====================  ===  =====  =================================================
 
 The 16,028 registers form 16 chains of 1,001 to 1,002 registers (12 of 1,002
-and 4 of 1,001 on ``route-grid``). Chains 3 to 6 start with the ``reg_clk``
-registers (24, 32, 28 and 2 of them) and pass to their ``core_clk`` registers
+and 4 of 1,001 on ``signoff-3``). Chains 3 to 6 start with the ``reg_clk``
+registers (25, 29, 27 and 5 of them) and pass to their ``core_clk`` registers
 through one lockup latch each (``DLLx1_ASAP7_75t_R``, ``scan_lockup_3`` to
 ``scan_lockup_6``), clocked by ``reg_clk``. Each register passes its scan data
 on from its inverting output, so the data is inverted at every register. The
@@ -260,8 +266,8 @@ the chains are stitched (``make place``).
 In shift both clocks run at 10 ns (100 MHz) and are driven in phase,
 ``scan_en`` is 1, and both resets are held high. The shift constraints give
 the scan ports, and every other port, 3 ns of the 10 ns period outside the
-block. On ``route-grid`` the sign-off command gave a shift setup slack of
-+4.768 ns at SS and a hold slack of +5.4 ps at FF.
+block. On ``signoff-3`` the sign-off command gave a shift setup slack of
++4.769 ns at SS and a hold slack of +9.1 ps at FF.
 
 Neither mode times a change of ``scan_en``. The functional constraints hold it
 at 0 and the shift constraints at 1 by case analysis, and its input budget of
@@ -312,8 +318,8 @@ lines, so no arc counts a driver on the clock port. There is no model of the
 shift mode.
 
 The clock layer report goes to the chip with its verdict, and only a report
-that cannot be read stops ``make handoff``. On ``route-grid`` it reads 98.56%
-on M6 and M7 (136.9 um of short jogs on M2 to M5 at the trunk buffers' pins),
+that cannot be read stops ``make handoff``. On ``signoff-3`` it reads 99.42%
+on M6 and M7 (74.5 um of short jogs on M2 to M5 at the trunk cells' pins),
 which is an open item.
 
 Three more targets check the set and write their reports into the hand-off
@@ -363,28 +369,28 @@ Timing model against the layout
 ``make check-liberty`` times the layout at each corner with its SPEF and the
 functional constraints, and compares every interface arc with the model. An
 arc fails where the two differ by more than 5 ps and by more than 1% of the
-layout's value. On ``route-grid`` all 3,328 arcs of each corner were within
+layout's value. On ``signoff-3`` all 3,328 arcs of each corner were within
 that limit, the largest difference being 0.8 ps.
 
 ==============  =========================  =====  ================  =========  ================  =========
 Group           Arc                        Arcs   SS model, ps      SS diff    FF model, ps      FF diff
 ==============  =========================  =====  ================  =========  ================  =========
-input stream    setup                      580    -97.6 to -16.9    +0.0       -73.0 to -47.0    -0.0
-input stream    hold                       580    132.4 to 183.2    +0.0       92.2 to 119.6     +0.0
-input stream    clock to output, late      2      500.5 to 500.8    +0.8       275.6 to 277.2    +0.4
-input stream    clock to output, early     2      466.1 to 467.1    -0.0       259.6 to 261.2    -0.0
-output stream   setup                      2      93.0 to 109.0     -0.0       38.4 to 42.7      -0.0
-output stream   hold                       2      173.0 to 179.3    -0.0       113.8 to 117.4    +0.0
-output stream   clock to output, late      858    390.9 to 484.0    +0.7       227.3 to 268.9    +0.5
-output stream   clock to output, early     858    370.6 to 462.7    -0.4       217.4 to 258.3    -0.2
-register port   setup                      92     8.4 to 126.1      +0.0       -7.8 to 44.7      -0.0
-register port   hold                       92     -55.2 to 48.7     +0.0       -12.7 to 40.4     -0.0
-register port   clock to output, late      66     214.1 to 318.3    +0.4       120.1 to 167.1    +0.2
-register port   clock to output, early     66     202.7 to 305.2    -0.3       114.0 to 160.7    -0.1
-scan            setup                      32     -115.7 to 26.9    +0.0       -80.6 to 0.8      -0.0
-scan            hold                       32     29.8 to 195.3     +0.0       23.3 to 124.8     +0.0
-scan            clock to output, late      32     378.3 to 665.9    +0.7       216.7 to 368.5    +0.5
-scan            clock to output, early     32     358.7 to 619.9    -0.6       207.2 to 345.1    -0.2
+input stream    setup                      580    -128.8 to -31.0   +0.0       -87.5 to -54.5    -0.0
+input stream    hold                       580    163.2 to 214.0    -0.0       106.7 to 132.1    +0.0
+input stream    clock to output, late      2      566.1 to 566.6    +0.8       310.0 to 311.3    +0.5
+input stream    clock to output, early     2      529.9 to 531.4    -0.4       293.2 to 294.5    -0.1
+output stream   setup                      2      49.4 to 51.1      -0.0       -11.9 to 1.0      +0.0
+output stream   hold                       2      194.0 to 197.6    -0.0       128.0 to 130.1    -0.0
+output stream   clock to output, late      858    411.9 to 497.0    +0.8       233.9 to 282.6    +0.5
+output stream   clock to output, early     858    390.2 to 470.7    -0.4       223.5 to 269.3    -0.2
+register port   setup                      92     17.7 to 55.4      -0.0       -2.5 to 11.3      -0.0
+register port   hold                       92     6.1 to 38.6       +0.0       15.0 to 34.7      +0.0
+register port   clock to output, late      66     210.0 to 325.8    +0.3       117.3 to 169.5    +0.2
+register port   clock to output, early     66     198.0 to 315.0    -0.3       111.1 to 164.1    -0.1
+scan            setup                      32     -128.4 to 93.9    -0.0       -93.7 to 6.2      +0.0
+scan            hold                       32     29.0 to 219.5     -0.0       27.9 to 140.7     -0.0
+scan            clock to output, late      32     419.7 to 633.5    +0.8       237.9 to 343.3    +0.4
+scan            clock to output, early     32     393.3 to 598.4    -0.6       225.5 to 326.3    -0.2
 ==============  =========================  =====  ================  =========  ================  =========
 
 The input stream group includes ``s_axis_tready`` and the output stream group
