@@ -560,7 +560,8 @@ that netlist after the scan swap, with each master's LEF size. One change
 followed the freeze: the datapath register groups of the ingress, beat buffer,
 classifier, result FIFO head, merger and table loader were found ungated and
 now load through clock gates (see Clock gating). That netlist has 79,451 cells
-and the same 16,028 flip-flops, and the outline was kept.
+and the same 16,028 flip-flops, and the outline was kept, so the utilization
+after the scan swap is 46.47%, below the 48% that sized the outline.
 
 .. list-table::
    :header-rows: 1

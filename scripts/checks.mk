@@ -125,13 +125,25 @@ selftest-scan-verilator: $(CHECKS_BUILD)/cells/asap7_cells.v $(selftest_build)/s
 	@$(call expect_failure,($(call scan_shift,$(selftest_build)/scan_enable_tied.v,$(selftest_build)/scan_tied_verilator)),$(selftest_build)/scan_tied_verilator.log,scan enable tied low)
 
 # the placed design with the mask macro turned to face the wrong way must fail
+floorplan_check = $(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) \
+	--pin-order flow/pin_order.cfg --sized $(FLOW_BUILD)/3_scan_swap.def \
+	--chains $(FLOW_BUILD)/scan_chains.txt --known-miss $(FLOORPLAN_KNOWN_MISSES)
+
+# a turned macro, a band moved over the first VDD strap's M7 stripes, and a
+# known miss listed for a check that passes must each fail
 selftest-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	@mkdir -p $(selftest_build)
 	sed 's/\(u_mask_ram\.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' \
 		$(FLOW_BUILD)/6_detail_place.def > $(selftest_build)/mask_turned.def
+	@$(call expect_failure,$(floorplan_check) $(selftest_build)/mask_turned.def,$(selftest_build)/mask_turned.log,mask macro turned)
+	sed 's/- LAYER M7 RECT ( 4032 0 ) ( 8160 /- LAYER M7 RECT ( 8000 0 ) ( 12128 /' \
+		$(FLOW_BUILD)/6_detail_place.def > $(selftest_build)/band_on_strap.def
+	@$(call expect_failure,$(floorplan_check) $(selftest_build)/band_on_strap.def,$(selftest_build)/band_on_strap.log,band over a supply stripe)
+	@grep -q 'M7 inside a reserved band' $(selftest_build)/band_on_strap.log
 	@$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) \
-		--pin-order flow/pin_order.cfg --sized $(FLOW_BUILD)/3_scan_swap.def \
-		--chains $(FLOW_BUILD)/scan_chains.txt $(selftest_build)/mask_turned.def,$(selftest_build)/mask_turned.log,mask macro turned)
+		--pin-order flow/pin_order.cfg --sized $(FLOW_BUILD)/6_detail_place.def \
+		--chains $(FLOW_BUILD)/scan_chains.txt --known-miss $(FLOORPLAN_KNOWN_MISSES) \
+		$(FLOW_BUILD)/6_detail_place.def,$(selftest_build)/miss_passes.log,known miss that passes)
 
 # clock gating
 # share of flip-flops behind a clock gate, by unit, on a synthesized or routed netlist
