@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flow backend.tcl]
 
 # The constraints of one mode as the layout was timed at one corner: port
 # budgets resolved against the routed tree, so that the file needs neither
-# the sign-off helper nor the tree flag. The driving cells are left out, as
+# the sign-off command's budget script nor the tree flag. The driving cells are left out, as
 # in the timing models, because the chip's own cells drive the ports.
 set corner $::env(HANDOFF_CORNER)
 set_thread_count [expr {[info exists ::env(HANDOFF_THREADS)] ? $::env(HANDOFF_THREADS) : 2}]
@@ -38,6 +38,6 @@ if {![regexp {set_input_delay} $text] || ![regexp {set_output_delay} $text]} {
     error "no port budget in $::env(HANDOFF_OUT)"
 }
 if {[regexp {source |at_mean_arrival|clock_tree_built|set_driving_cell} $text]} {
-    error "$::env(HANDOFF_OUT) still depends on the helper or names a driving cell"
+    error "$::env(HANDOFF_OUT) still sources the budget script or names a driving cell"
 }
 puts "handoff_sdc: $::env(HANDOFF_SDC) at $corner written to $::env(HANDOFF_OUT)"
