@@ -25,6 +25,7 @@ Run                            Stage reached                WNS (ps)  TNS (ns)  
 ``route-fifo-grid`` (36c360b)  sign-off ir                  n/a       n/a       n/a     0         n/a    n/a
 ``route-gates`` (ad43dfd)      detailed route, views, GDS   +14.0     0         +6.0    0         n/a    n/a
 ``route-trunk`` (88e050d)      detailed route, views, GDS   +33.9     0         +8.8    0         n/a    23,985 (51%)
+``signoff-3a`` (f7d7793)       ``make signoff``, stopped    n/a       n/a       -40.3   0         n/a    23,985 (51%)
 ``signoff-3`` (7388777)        whole ``make signoff``       +46.9     0         +9.1    0         0      23,985 (51%)
 ``release-1.0`` (7388777)      sign-off with release bars   +46.9     0         +9.1    0         0      23,985 (51%)
 =============================  ===========================  ========  ========  ======  ========  =====  ===================

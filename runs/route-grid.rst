@@ -10,6 +10,8 @@ to M9 by separate via arrays, each with its own cut pitch. The RTL and
 netlist are those of ``route-ports`` (commit 5b5cbe3 RTL), so the layout
 changes only through the grid.
 
+.. image:: pictures/route-grid.png
+
 Via definitions of one stack, from the DEF of the power-grid stage before and
 after the change:
 
@@ -29,10 +31,10 @@ that the grid touches.
     grid, slack, power and routing pass; drc fails only on the two pending
     rows, which no marker falls under any more; ir fails on VDD.
 
-``route-fifo-grid`` (commit 36c360b, with the M7 stripes 48 nm off their
-final tracks)
-    The result FIFO macros get an M5 strap of each supply every 1.08 um.
-    ``--only ir`` passes.
+``route-fifo-grid`` (commit 36c360b)
+    The result FIFO macros get an M5 strap of each supply every 1.08 um, and
+    the M7 stripes still stand 48 nm off their final tracks. ``--only ir``
+    passes.
 
 ::
 
@@ -42,6 +44,7 @@ final tracks)
                      FAIL  ir   1 of 2 items passed
                        fail drop/VDD: 3.141 % (at most 3), 22 mV at u_result_fifo.u_ram_d0_1.u_macro (246.212, 161.256)
     route-fifo-grid  PASS  ir   2 of 2 items passed
+                       (VDD 2.35 %, VSS 1.83 %)
 
 =====================================  ==============  ==============  ===============
 Figure                                 ``signoff-2``   ``route-grid``  ``route-fifo-grid``

@@ -8,6 +8,21 @@ the result FIFO macro grid. ``route-gates`` is the RTL change alone;
 Figures are the flow's own after the ECO stage (SS setup, FF hold, with the
 functional constraints).
 
+The DEF after the ECO stage of ``route-trunk`` is byte for byte the one that
+``signoff-3`` built from a clean clone, so its layout is the picture of that
+record:
+
+.. image:: pictures/signoff-3.png
+
+Flow report lines after the ECO stage::
+
+    route-gates  before the ECO: setup 14.0 ps, hold 6.0 ps, 0 slew or load misses, 0 router markers
+    route-trunk  before the ECO: setup 33.9 ps, hold 8.8 ps, 1 slew or load misses, 0 router markers
+                 router markers after the ECO: 0
+                 clock slew: worst 49.5 ps at u_timestamp.s2_tag[90]$_DFF_P_/CLK, 0 pins over 60 ps
+    trunk check  route-gates  FAIL: 98.413% of the trunk wire length on M6/M7, 193.261 um elsewhere
+                 route-trunk  FAIL: 99.416% of the trunk wire length on M6/M7, 74.453 um elsewhere
+
 Clock gating
 ------------
 

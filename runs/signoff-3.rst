@@ -39,7 +39,15 @@ mode, FF, -40.3 ps from ``u_register_port.request_level`` to the first stage of
 the core's request synchronizer, a D pin that a scan flip-flop ignores while
 ``scan_en`` is high. The shift constraints now leave that pin's hold check out,
 as they did for the core's access registers (commit 7388777), and the slack
-and exceptions checks passed on that layout before the run was repeated.
+and exceptions checks passed on that layout before the run was repeated. That
+first attempt is ``signoff-3a`` in the runs table::
+
+    FAIL  slack        33 of 36 items passed
+      fail hold/shift/FF: -0.040251 ns (at least 0), u_register_port.request_level$_SDFF_PP0_/QN
+           to u_control.u_request_sync.stage1_reg$_SDFF_PP0_/D; 1 of 33549 endpoints miss
+    (on the same layout with the fix)
+    PASS  slack        36 of 36 items passed
+    PASS  exceptions   3 of 3 items passed
 
 Before and after
 ----------------
