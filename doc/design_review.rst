@@ -204,7 +204,7 @@ Cases settled during the unit specification
      - serious
      - A request pending at the end of a core reset is served once, but its
        ``ENABLE`` bit is ignored. Only a request raised after the reset can set
-       it.
+       it. With both resets together this does not hold (last row).
      - ``+test=reset_cross``, ``+test=reset_core``
    * - After a core reset in mid-traffic the receiver cannot tell that the
        record it was assembling will never end.
@@ -212,15 +212,54 @@ Cases settled during the unit specification
      - ``m_axis_restart`` is 1 on the first output beat after a core reset, and
        the receiver drops any unfinished record when it sees it.
      - ``+test=reset_core``, ``+test=reset_both``
-   * - A write acknowledged in the first two ``reg_clk`` edges after
+   * - A write acknowledged at the first or second ``reg_clk`` edge after
        ``core_rst_n`` falls is cleared by the reset that follows, because the
        reset reaches ``reg_clk`` through a synchronizer and cannot hold
-       ``reg_ack`` before then (22 of 100 reset offsets in the crossing run).
+       ``reg_ack`` before the third edge. ``reg_rst_n`` has the same two-edge
+       window.
      - minor
-     - Open. The window is stated in the interface, and the host treats such an
-       acknowledge as an access before the reset. Closing it needs ``reg_ack``
-       gated by the raw reset, an asynchronous path to an output port.
-     - ``+test=reset_cross``
+     - Stated. The interface's section Resets gives, for each reset alone and
+       both together, the edges at which ``reg_ack`` may be high, what such an
+       acknowledge reports, and what becomes of the access for a host inside
+       or outside the reset. The reset runs check that outcome at every
+       ``core_clk`` and ``reg_clk`` offset of a write and a read. The
+       acknowledge stays synchronous (next three rows).
+     - ``+test=reset_cross``, ``+test=reset_reg``, ``+test=reset_both``
+   * - Forcing ``reg_ack`` low from the raw resets: a reset that falls in the
+       last 2 ns of a ``reg_clk`` cycle with ``reg_ack`` high moves the fall
+       into the host's setup window, and the host's uses of ``reg_ack`` can
+       resolve differently and hang the handshake.
+     - serious
+     - Rejected. ``reg_ack`` stays a synchronous output, and the window of
+       two edges is stated instead.
+     - Interface, section Resets
+   * - Forcing ``reg_ack`` low from ``core_rst_n``: the path from the reset
+       port to ``reg_ack`` has no clock edge to count the 2.0 ns output budget
+       from. With the present maximum delay of one ``core_clk`` period on the
+       reset ports and the 2,000 ps output delay, its required time is
+       -1,048 ps.
+     - serious
+     - Rejected, as above.
+     - Functional-mode constraints: reset ports and register port
+   * - Forcing ``reg_ack`` low through a flip-flop with an asynchronous clear:
+       the kit's only such flip-flop has no scan input, so ``reg_ack`` would
+       leave the scan chains.
+     - minor
+     - Rejected, as above.
+     - Scan shift simulation
+   * - With both resets falling together and a host that holds a ``CONTROL``
+       write across them, the register-port reset drops the request level and
+       raises it again after the reset, the core takes it as a new request,
+       and ``ENABLE`` is set before the tables are reloaded (13 of the 60
+       offsets swept: each one at which the write was not acknowledged before
+       the third edge).
+     - serious
+     - Open in release 1.0, whose RTL is frozen; to be fixed as an ECO. The
+       intended outcome is that of a core reset alone (``DISCARD`` written,
+       ``ENABLE`` clear). A host that ``reg_rst_n`` also resets drops the
+       request and does not meet it.
+     - ``+test=reset_held_enable`` (fails; outside the sign-off runs, run by
+       ``make check-held-enable``)
    * - Six units load their datapath register groups through enables on the
        free-running clock, so only 59.8% of the flip-flops are behind a clock
        gate, where clock gating is asked throughout.

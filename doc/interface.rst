@@ -609,23 +609,89 @@ section Resets, derives these lengths.
      - unchanged
      - unchanged
    * - ``reg_ack``
-     - held 0 while the reset is seen on ``reg_clk``
-     - 0
+     - 0 from the third ``reg_clk`` edge after the fall (see below)
+     - 0 from the third ``reg_clk`` edge after the fall (see below)
    * - ``reg_rdata``
      - unchanged
      - 0
    * - request in progress
-     - served once after the reset (see below)
-     - abandoned (see below)
+     - acknowledged, or served once after the reset (see below)
+     - acknowledged, abandoned, or served again after the reset (see below)
 
-While the core is in reset, ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack``
-stay low. While the register port is in reset, ``reg_ack`` stays low. No port
-completes a transfer while the logic behind it is in reset, with one exception
-at the register port. The core reset reaches ``reg_clk`` through a synchronizer,
-so ``reg_ack`` is held low only from the third ``reg_clk`` rising edge after
-``core_rst_n`` falls. An acknowledge that rises at the first or second edge
-reports an access that the core completed before it sampled the reset, and the
-reset then clears what that write set.
+While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` stay low,
+and no port completes a transfer while the logic behind it is in reset. The
+register port follows either reset with a delay of two ``reg_clk`` edges, as
+stated next.
+
+Acknowledge after a reset falls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both raw resets reach ``reg_clk`` through two-flop synchronizers, and
+``reg_ack`` is a flip-flop cleared synchronously. Number the ``reg_clk`` rising
+edges from the first one after the raw reset falls (edge 1). For
+``core_rst_n``, ``reg_rst_n`` and both together:
+
+* ``reg_ack`` may be high after edges 1 and 2, because it was high already or
+  because it rises at one of them. It is low after edge 3 and stays low up to
+  and including the second ``reg_clk`` edge after the raw reset rises.
+* An acknowledge that rises at edge 1 or 2 reports an access that the core
+  completed before the reset acted, exactly as in a handshake without a
+  reset. For a read, ``reg_rdata`` holds the data read while ``reg_ack`` is
+  high.
+* A host that sees ``reg_ack`` high there takes the access as complete and
+  drops ``reg_req``. A host that the same reset holds ignores it.
+
+For example, with ``reg_rst_n`` falling 0.1 ns before a ``reg_clk`` edge while
+the core completes a ``CHARACTERS`` write, ``reg_ack`` can be set at that edge
+(edge 1), stay set at edge 2 and clear at edge 3. The write has taken effect.
+
+What becomes of the access depends on the reset and on the host. A host that
+is outside the reset holds ``reg_req`` until it is acknowledged. A host that
+``reg_rst_n`` also resets drops ``reg_req`` by edge 1.
+
+.. list-table:: Outcome of one access that a reset meets
+   :header-rows: 1
+   :widths: 18 18 32 32
+
+   * - Reset
+     - Host
+     - Acknowledged before edge 3
+     - Not acknowledged before edge 3
+   * - ``core_rst_n``
+     - outside the reset
+     - Complete. A read returns the value before the reset. The reset then
+       returns ``CONTROL``, ``CHARACTERS``, the counters and the type table to
+       their reset values, so a write to them is undone.
+     - Served once after the reset, against the reset state: a read returns
+       the reset value, and a write takes effect, except that a ``CONTROL``
+       write sets ``DISCARD`` and leaves ``ENABLE`` clear.
+   * - ``reg_rst_n``
+     - in the reset
+     - Complete, and the write stays. The host does not see an acknowledge at
+       edge 1 or 2.
+     - Abandoned. A request that was high at edge 1 has reached the core,
+       which performs it once: a write takes effect.
+   * - ``reg_rst_n``
+     - outside the reset
+     - Complete, and the write stays.
+     - Served again after the reset. A request that was high at edge 1 has
+       been performed once already, so a write is applied twice and a read
+       returns the current value.
+   * - both
+     - in the reset
+     - Complete, and then undone by the core reset as above.
+     - Abandoned. Whether or not the core performed it, the core reset leaves
+       the registers at their reset values.
+   * - both
+     - outside the reset
+     - Complete, and then undone by the core reset as above.
+     - Served once after the resets, as for ``core_rst_n`` alone. Release 1.0
+       departs from this for a ``CONTROL`` write: the register-port reset drops
+       the request level, the core takes the request that the port raises
+       again as a new one, and ``ENABLE`` is set. This is an open defect.
+
+Every write in the register map gives the same state when applied twice,
+except a counter clear, which also drops the events counted in between.
 
 After a core reset the software reloads the descriptors and masks (at least the
 descriptor high words, which rewrite the type table), then writes ``CONTROL``
@@ -661,21 +727,22 @@ Where requests meet
      - ``ENABLE`` = 0 stops input at a beat boundary, which beat is free.
        Accepted beats are converted.
    * - Register request pending at the end of a core reset
-     - ``reg_ack`` is held low from the third ``reg_clk`` edge after
-       ``core_rst_n`` falls until the reset has ended on ``reg_clk``. A request
-       that was not acknowledged before then and is still held high when the
-       reset ends is served exactly once after it. If it writes
-       ``CONTROL``, its ``ENABLE`` bit is ignored and ``DISCARD`` is written, so
-       only a request raised after the reset can set ``ENABLE``. An acknowledge
-       seen by the host before the reset stays valid, and the reset then
+     - ``reg_ack`` is low from the third ``reg_clk`` edge after ``core_rst_n``
+       falls until the reset has ended on ``reg_clk``. A request that was not
+       acknowledged before then and is still held high when the reset ends is
+       served exactly once after it. If it writes ``CONTROL``, its ``ENABLE``
+       bit is ignored and ``DISCARD`` is written, so only a request raised
+       after the reset can set ``ENABLE`` (release 1.0 misses this when both
+       resets fall together, see section Resets). An acknowledge at the first
+       or second edge reports a completed access, and the reset then
        overwrites what that write set in ``CONTROL``, ``CHARACTERS`` or the
        counters.
    * - Register request during a register-port reset
-     - The handshake is abandoned. An access that the core side had already
-       sampled completes once and its acknowledge is discarded. A request still
-       held high after the reset is served again, so a write is applied twice.
-       Every write gives the same state when repeated, except a counter clear,
-       which also drops the events counted in between.
+     - The handshake is abandoned from the third ``reg_clk`` edge after
+       ``reg_rst_n`` falls. A request that was high at the first edge has
+       reached the core, which completes it once; an acknowledge at the first
+       or second edge reports it. A request still held high after the reset is
+       served again, so a write is applied twice.
    * - Counter write in the cycle it increments
      - The counter is cleared first and then counts that cycle's events, so no
        event is lost.

@@ -473,9 +473,12 @@ Resets
 Each reset pin feeds a ``reset_synchronizer`` of two plain flip-flops in its own
 domain, and every other flip-flop takes the synchronized reset synchronously.
 The core reset also feeds a second ``reset_synchronizer`` on ``reg_clk``. While
-that copy is low, ``reg_ack`` and the acknowledge synchronizer are held clear, so
-``reg_ack`` never reports an access that the core reset has undone, and a
-request still held high is served once after the reset.
+that copy is low, ``reg_ack`` and the acknowledge synchronizer are held clear,
+so a request still held high is served once after the reset. The copy acts at
+the third ``reg_clk`` edge after the raw fall, so an acknowledge can still rise
+at the first or second edge for an access that the reset then undoes.
+*Galeforce-PCE interface*, section Resets, states these windows for both
+resets, and the reset runs sweep them over every cycle of a handshake.
 
 A core reset clears the pipeline, the FIFO pointers, the counters, ``CONTROL``,
 ``CHARACTERS`` and the type table, so the tables must be loaded again. A

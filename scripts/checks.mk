@@ -14,11 +14,22 @@ SCAN_NETLIST ?= $(CHECK_VIEWS)/galeforce_pce.v
 CHECK_CORNERS ?= SS FF TT
 CHECK_MODES ?= func shift
 
-.PHONY: checks check-clock-gating-final check-clock-slew check-clock-layers check-m7 check-vt check-scan-verilator check-selftest \
+.PHONY: checks check-held-enable check-clock-gating-final check-clock-slew check-clock-layers check-m7 check-vt check-scan-verilator check-selftest \
 	selftest-layout selftest-clock-slew selftest-scan-verilator selftest-abstract selftest-floorplan
 
 checks: check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan check-clock-gating-final \
-	check-abstract-drc check-liberty clock-figures
+	check-abstract-drc check-liberty clock-figures check-held-enable
+
+# both resets across a held CONTROL write, a listed miss of release 1.0 that stays
+# out of the sign-off runs; it fails until the defect is fixed
+check-held-enable:
+	@mkdir -p $(CHECKS_BUILD)
+	BENCH_BUILD=$(CHECKS_BUILD)/held_enable BENCH_PLUSARGS="+test=reset_held_enable +max_errors=100000" \
+		tests/run_bench.sh > $(CHECKS_BUILD)/held_enable.log 2>&1; status=$$?; \
+	grep -E '^test=' $(CHECKS_BUILD)/held_enable.log; \
+	grep -h -e 'afterwards' -e 'reg_ack high at edge' $(CHECKS_BUILD)/held_enable/logs/*.log; \
+	grep -h -A6 '^sweep result' $(CHECKS_BUILD)/held_enable/logs/*.log; \
+	exit $$status
 
 check-clock-slew:
 	@mkdir -p $(CHECKS_BUILD)

@@ -102,10 +102,12 @@ module galeforce_pce_tb;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
+  int error_limit = 10;
+
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= 10) $display("BENCH FAIL cycle %0d: %s", cycle, message);
-    if (error_count == 10) begin
+    if (error_count <= error_limit) $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (error_count == error_limit) begin
       $display("BENCH FAIL stopped after %0d errors", error_count);
       $finish;
     end
@@ -123,6 +125,7 @@ module galeforce_pce_tb;
   `include "tb_stream.svh"
   `include "tb_resets.svh"
   `include "tb_registers.svh"
+  `include "tb_reset_sweep.svh"
   `include "tb_scoreboard.svh"
   `include "tb_tests.svh"
 
@@ -130,12 +133,13 @@ module galeforce_pce_tb;
     string test_name;
     int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("max_errors=%d", error_limit));
     if ($value$plusargs("seed=%d", seed)) begin
       input_random_state = input_random_state ^ seed;
       sink_random_state = sink_random_state ^ (seed * 7919);
     end
     if ($value$plusargs("case=%s", case_name)) load_case();
-    else if (test_name != "reset_cross") fatal($sformatf("test %s needs +case=NAME", test_name));
+    else if (test_name != "reset_cross" && test_name != "reset_held_enable") fatal($sformatf("test %s needs +case=NAME", test_name));
     watchdog_cycles = 200000 + 80 * longint'(beat_total);
     $display("test %s, core_clk %0.3f ns, reg_clk %0.3f ns", test_name, core_period_ns, REG_PERIOD_NS);
 
@@ -153,6 +157,7 @@ module galeforce_pce_tb;
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
       "reset_cross": test_reset_cross();
+      "reset_held_enable": test_reset_held_enable();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

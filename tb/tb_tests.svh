@@ -397,6 +397,12 @@ task automatic test_reset_both();
   reset_in_traffic(0, 0, 1, input_index + (beat_total - input_index) / 2);
   wait_outputs();
   if (board_restart_due) fail("no output beat after the last core reset");
+  // both resets over every cycle of a write and a read
+  reset_sweep(SWEEP_BOTH, 1, 1, ADDR_CHARACTERS);
+  reset_sweep(SWEEP_BOTH, 1, 0, ADDR_CHARACTERS);
+  reset_sweep(SWEEP_BOTH, 0, 1, ADDR_CHARACTERS);
+  reset_sweep(SWEEP_BOTH, 0, 0, ADDR_CHARACTERS);
+  $display("reset sweeps: %0d offsets, %0d acknowledges in the window", sweep_total_offsets, sweep_total_acks);
 endtask
 
 task automatic test_reset_reg();
@@ -427,59 +433,26 @@ task automatic test_reset_reg();
   end
   wait_outputs();
   run_check();
+  // reg_rst_n over every cycle of a write and a read
+  reset_sweep(SWEEP_REG, 1, 1, ADDR_CHARACTERS);
+  reset_sweep(SWEEP_REG, 1, 0, ADDR_CHARACTERS);
+  reset_sweep(SWEEP_REG, 0, 1, ADDR_CHARACTERS);
+  reset_sweep(SWEEP_REG, 0, 0, ADDR_CHARACTERS);
+  $display("reset sweeps: %0d offsets, %0d acknowledges in the window", sweep_total_offsets, sweep_total_acks);
 endtask
 
-// a core reset starting at each core cycle of one write handshake
+// core_rst_n over every cycle of a write and a read
 task automatic test_reset_cross();
-  longint start;
-  longint length;
-  logic [11:0] address;
-  logic [31:0] value;
-  logic [31:0] expected;
-  logic [31:0] ignored;
-  int edge_number;
-  bit early;
-  int early_count;
-  int race_count [RESET_ACT_EDGES + 1];
+  reset_sweep(SWEEP_CORE, 1, 0, ADDR_CHARACTERS);
+  reset_sweep(SWEEP_CORE, 1, 0, ADDR_CONTROL);
+  reset_sweep(SWEEP_CORE, 0, 0, ADDR_CHARACTERS);
+  $display("reset sweeps: %0d offsets, %0d acknowledges in the window", sweep_total_offsets, sweep_total_acks);
+endtask
 
-  fork
-    register_write(ADDR_CHARACTERS, CHARACTERS_RESET);
-    begin
-      @(posedge reg_clk);
-      start = cycle;
-    end
-  join
-  length = cycle - start;
-  $display("write handshake takes %0d core cycles", length);
-
-  early_count = 0;
-  race_count = '{default: 0};
-  for (int sweep = 0; sweep < 2; sweep++)
-    for (int k = 0; k <= length + 2; k++) begin
-      address = (sweep == 0) ? ADDR_CHARACTERS : ADDR_CONTROL;
-      value = (sweep == 0) ? (32'h0000_2700 | (32'h41 + 32'(k % 26))) : 32'h3;
-      expect_tready_low = 0;
-      fork
-        register_access(1, address, value, ignored);
-        begin
-          @(posedge reg_clk);
-          repeat (k) @(posedge core_clk);
-          pulse_resets(1, 0);
-          expect_tready_low = 1;
-        end
-      join
-      edge_number = int'(register_ack_edge - core_fall_reg_edges) + 1;
-      early = edge_number <= RESET_ACT_EDGES;
-      early_count += early;
-      if (early && edge_number > 0) race_count[edge_number]++;
-      if (sweep == 0) expected = early ? CHARACTERS_RESET : value;
-      else expected = early ? 32'h0 : 32'h2;
-      register_expect(address, expected, 32'hFFFF_FFFF,
-                      $sformatf("reset %0d core cycles into a write handshake, acknowledged at reg edge %0d of the reset",
-                                k + 1, edge_number));
-      repeat (4) @(posedge reg_clk);
-    end
-  $display("%0d resets, %0d after the write was acknowledged", 2 * (length + 3), early_count);
-  for (int n = 1; n <= RESET_ACT_EDGES; n++)
-    $display("%0d acknowledged at reg_clk edge %0d after core_rst_n fell", race_count[n], n);
+// both resets with the host holding a CONTROL write across them: a listed miss
+// of release 1.0, run outside the sign-off runs, where the interface asks that
+// ENABLE stay clear and the register port serves the held write as a new one
+task automatic test_reset_held_enable();
+  reset_sweep(SWEEP_BOTH, 1, 0, ADDR_CONTROL);
+  $display("reset sweeps: %0d offsets, %0d acknowledges in the window", sweep_total_offsets, sweep_total_acks);
 endtask

@@ -7,8 +7,12 @@ build=${BENCH_BUILD:-build/bench}
 period_ns=0.952
 cell_model=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# the runs are the bench plusargs of design.json
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+# the runs are the bench plusargs of design.json, or BENCH_PLUSARGS for one other run
+if [ -n "${BENCH_PLUSARGS:-}" ]; then
+  runs=("$BENCH_PLUSARGS")
+else
+  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+fi
 if [ ${#runs[@]} -eq 0 ]; then
   echo "no bench runs found in design.json"
   exit 1
