@@ -309,9 +309,11 @@ def random_case(seed, beat_target):
         case.add_record(text)
         beats += -(-len(text) // BEAT_BYTES)
 
-    # the latency run's worst case: a 40-byte field at bytes 24 to 63 whose delimiter opens the third
-    # beat, behind five field ends in its first beat, which take two extract cycles
+    # latency: a 40-byte field at bytes 24 to 63 whose delimiter opens the third beat, behind five,
+    # 24 and four field ends in its first beat, which take two, six and one extract cycles
     case.add_record("1,22,333,4444,555555555,  1234567890123456789012345678901234.5  ,7")
+    case.add_record("," * 24 + " " * 17 + "-2.718" + " " * 17 + ",7")
+    case.add_record("1,22,333,44444444444444," + " " * 15 + "-1234.56789" + " " * 14 + ",7")
     case.check_counters()
     case.check_tables([0, 1, 2])
     return case

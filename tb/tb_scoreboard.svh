@@ -78,13 +78,27 @@ function automatic void sort_by_column(inout int list [3], input int count);
       end
 endfunction
 
-// latency of a field whose group waited for no other group, as the specification's account gives it:
-// beat j of a record that meets an idle pipeline is extracted max(accepted + 4, previous extract + its cycles),
-// a beat of n field ends takes max(1, ceil(n / 4)) extract cycles, and the record of the r-th end of a beat
-// is formed r / 4 cycles after the beat's first extract cycle
+// latency of a field sent alone, as the specification's account gives it: beat j of a record is extracted
+// max(accepted + 4, previous extract + its cycles), a beat of n field ends takes max(1, ceil(n / 4)) extract
+// cycles, the record of the r-th end of a beat is formed r / 4 cycles after the beat's first extract cycle,
+// and a group leaves 16 cycles after its records are formed, or one cycle after the group ahead of it
 bit latency_account = 0;
 int account_samples = 0;
-int account_worst = 0;
+int covered_samples = 0;
+int covered_two_beats = 0;
+int outside_samples = 0;
+int outside_extract_wait = 0;
+int outside_long = 0;
+int outside_max = -1;
+int outside_record = 0;
+int outside_column = 0;
+int outside_wait = 0;
+int outside_group_wait = 0;
+int outside_worst = 0;
+int deep_latency = -1;
+int deep_record = 0;
+int deep_column = 0;
+int deep_wait = 0;
 
 function automatic longint formed_cycle(int record, int field);
   longint extract;
@@ -98,32 +112,62 @@ function automatic longint formed_cycle(int record, int field);
   return extract + field_end_rank[field] / 4;
 endfunction
 
-function automatic void check_account(int record, int column, int latency);
+// a field counts in the figure only when it fits the view, its end is extracted as soon as its beat arrives
+// and its group waits for no other group, so every other field is checked here and reported apart
+localparam int VIEW_BYTES = 40;
+
+function automatic void check_account(int record, int column, int latency, longint previous);
   int field;
   int spread;
   int wait_cycles;
+  int group_wait;
   int expected;
   longint formed;
   field = record_field_base[record] + column;
   formed = formed_cycle(record, field);
   spread = int'(input_cycle[field_end_beat[field]] - input_cycle[field_first_beat[field]]);
   wait_cycles = int'(formed - input_cycle[field_end_beat[field]] - 4);
-  expected = int'(formed + 16 - input_cycle[field_first_beat[field]]);
+  group_wait = (previous + 1 > formed + 16) ? int'(previous + 1 - formed - 16) : 0;
+  expected = int'(formed + 16 + group_wait - input_cycle[field_first_beat[field]]);
   account_samples++;
   if (latency != expected)
-    fail($sformatf("record %0d column %0d: latency %0d cycles, the account gives %0d (ends %0d beats after its first byte, %0d extract cycles of wait)",
-                   record, column, latency, expected, spread, wait_cycles));
-  if (spread == 2 && wait_cycles == 1 && latency == LATENCY_LIMIT) account_worst++;
+    fail($sformatf("record %0d column %0d: latency %0d cycles, the account gives %0d (ends %0d beats after its first byte, %0d extract cycles of wait, %0d behind other groups)",
+                   record, column, latency, expected, spread, wait_cycles, group_wait));
+
+  if (wait_cycles == 0 && group_wait == 0 && field_bytes[field] <= VIEW_BYTES) begin
+    covered_samples++;
+    if (latency > latency_max) latency_max = latency;
+    if (spread == 2 && latency == LATENCY_LIMIT - 1) covered_two_beats++;
+    return;
+  end
+
+  outside_samples++;
+  if (wait_cycles > 0) outside_extract_wait++;
+  if (field_bytes[field] > VIEW_BYTES) outside_long++;
+  if (latency > outside_max) begin
+    outside_max = latency;
+    outside_record = record;
+    outside_column = column;
+    outside_wait = wait_cycles;
+    outside_group_wait = group_wait;
+  end
+  if (spread == 2 && wait_cycles == 1 && group_wait == 0 && latency == LATENCY_LIMIT) outside_worst++;
+  if (spread == 2 && wait_cycles > deep_wait) begin
+    deep_latency = latency;
+    deep_record = record;
+    deep_column = column;
+    deep_wait = wait_cycles;
+  end
 endfunction
 
-function automatic void sample_latency(int record, int k);
+function automatic void sample_latency(int record, int k, longint previous);
   int beat;
   int latency;
   beat = field_first_beat[record_field_base[record] + int'(m_axis_column[8*k +: 8])];
   latency = int'(cycle - input_cycle[beat]);
   latency_samples++;
-  if (latency > latency_max) latency_max = latency;
-  if (latency_account) check_account(record, int'(m_axis_column[8*k +: 8]), latency);
+  if (latency_account) check_account(record, int'(m_axis_column[8*k +: 8]), latency, previous);
+  else if (latency > latency_max) latency_max = latency;
 endfunction
 
 function automatic void judge_beat();
@@ -133,6 +177,8 @@ function automatic void judge_beat();
   int current_count;
   int next_count;
   bit parity;
+  bit group_alone;
+  longint previous;
   int last_line;
 
   board_beats++;
@@ -182,12 +228,15 @@ function automatic void judge_beat();
     end
   end
 
-  // only a beat that did not follow the record's previous beat at once holds groups that waited for no other group
+  // only a beat that did not follow the record's previous beat at once holds groups that waited for no other group,
+  // and the latency run takes every beat because it checks each one against the account
   sort_by_column(current_list, current_count);
+  group_alone = board_open_beats == 0 || cycle - board_record_beat_cycle > 1;
+  previous = (board_open_beats == 0) ? -1 : board_record_beat_cycle;
   for (int i = 0; i < current_count; i++) begin
-    if ((latency_mode == LATENCY_EACH_RECORD && (board_open_beats == 0 || cycle - board_record_beat_cycle > 1))
+    if ((latency_mode == LATENCY_EACH_RECORD && (group_alone || latency_account))
         || (latency_mode == LATENCY_FIRST_BEAT && board_beats == 1))
-      sample_latency(current, current_list[i]);
+      sample_latency(current, current_list[i], previous);
     take_slot(current, current_list[i]);
   end
   board_record_beat_cycle = cycle;

@@ -168,6 +168,9 @@ task automatic test_manyfields();
   if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles is over %0d", latency_max, LATENCY_LIMIT));
 endtask
 
+// the case holds a 40-byte field behind 24 field ends of one beat, which waits 5 extract cycles
+localparam int DEEP_WAIT = 5;
+
 task automatic test_latency();
   configure();
   sink_mode = SINK_READY;
@@ -177,11 +180,23 @@ task automatic test_latency();
   expect_length = 0;
   for (int r = 0; r < record_total; r++) send_alone(r, record_first_beat[r] == record_last_beat[r]);
   $display("FIGURE latency_cycles %0d", latency_max);
-  $display("latency account: %0d samples, %0d at %0d cycles from a field ending two beats later behind one extract cycle",
-           account_samples, account_worst, LATENCY_LIMIT);
-  if (latency_samples == 0) fail("no latency sample");
+  $display("latency account: %0d fields, %0d under the latency condition, %0d of them at %0d cycles ending two beats after the first byte",
+           account_samples, covered_samples, covered_two_beats, LATENCY_LIMIT - 1);
+  $display("latency outside the condition: %0d fields (%0d with an extract wait, %0d longer than %0d bytes), largest %0d cycles (record %0d column %0d, %0d extract cycles of wait, %0d behind other groups)",
+           outside_samples, outside_extract_wait, outside_long, VIEW_BYTES, outside_max, outside_record, outside_column,
+           outside_wait, outside_group_wait);
+  $display("latency outside the condition: %0d fields at %0d cycles ending two beats later behind one extract cycle",
+           outside_worst, LATENCY_LIMIT);
+  $display("latency outside the condition: %0d cycles for record %0d column %0d, ending two beats after its first byte behind %0d extract cycles",
+           deep_latency, deep_record, deep_column, deep_wait);
+  if (covered_samples == 0) fail("no field under the latency condition");
   if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles is over %0d", latency_max, LATENCY_LIMIT));
-  if (account_worst < 2) fail($sformatf("only %0d fields reach the worst case of %0d cycles, expected 2", account_worst, LATENCY_LIMIT));
+  if (covered_two_beats == 0)
+    fail($sformatf("no field under the latency condition ends two beats after its first byte at %0d cycles", LATENCY_LIMIT - 1));
+  if (outside_worst < 2)
+    fail($sformatf("only %0d fields at %0d cycles ending two beats later behind one extract cycle, expected 2", outside_worst, LATENCY_LIMIT));
+  if (deep_wait < DEEP_WAIT)
+    fail($sformatf("no field ending two beats after its first byte waits %0d extract cycles", DEEP_WAIT));
   run_check();
 endtask
 

@@ -35,6 +35,7 @@ int record_slot_count [MAX_RECORDS];
 int field_first_beat [MAX_FIELDS];
 int field_end_beat [MAX_FIELDS];
 int field_end_rank [MAX_FIELDS];
+int field_bytes [MAX_FIELDS];
 int beat_ends [MAX_BEATS];
 logic [1:0] column_type [256];
 
@@ -113,6 +114,7 @@ task automatic derive_records();
   int record;
   int column;
   int bytes;
+  int field_start;
   int field_fill;
   bit in_quote;
   bit field_open;
@@ -144,6 +146,7 @@ task automatic derive_records();
       data_byte = beat_line[beat][8*i +: 8];
       if (field_open) begin
         if (column < 256) field_first_beat[field_fill + column] = beat;
+        field_start = bytes + i;
         field_open = 0;
       end
       if (data_byte == quote) begin
@@ -152,6 +155,7 @@ task automatic derive_records();
         if (column < 256) begin
           field_end_beat[field_fill + column] = beat;
           field_end_rank[field_fill + column] = beat_ends[beat];
+          field_bytes[field_fill + column] = bytes + i - field_start;
         end
         beat_ends[beat]++;
         column++;
@@ -164,6 +168,7 @@ task automatic derive_records();
       if (column < 256) begin
         field_end_beat[field_fill + column] = beat;
         field_end_rank[field_fill + column] = beat_ends[beat];
+        field_bytes[field_fill + column] = field_open ? 0 : bytes - field_start;
       end
       beat_ends[beat]++;
       record_last_beat[record] = beat;
