@@ -227,11 +227,15 @@ block drops ``reg_ack``, and the next request may be raised once ``reg_ack``
 is low. The inputs and outputs each have a budget of 2,000 ps of the 5 ns
 period outside the block (see `Constraints`_).
 
-Two cases at resets matter to the chip's host. An acknowledge that rises at
-the first or second ``reg_clk`` edge after ``core_rst_n`` falls reports an
-access that the reset then clears. A request still held after a
-register-port reset is served again. Both are given in *Galeforce-PCE
-interface*, section Where requests meet.
+Three cases at resets matter to the chip's host. For either reset,
+``reg_ack`` may still be high after the first and second ``reg_clk`` edges
+after the raw fall, and an acknowledge that rises there reports a completed
+access; after ``core_rst_n`` the reset then clears what that access set. A
+request still held after a register-port reset is served again, so a write is
+applied twice. A ``CONTROL`` write that a host holds across both resets falling
+together sets ``ENABLE`` after them in release 1.0, an open defect: a host on
+``reg_rst_n`` drops its request and does not meet it. *Galeforce-PCE
+interface*, section Resets, gives the outcome for each reset and host.
 
 Output stream restart
 ---------------------

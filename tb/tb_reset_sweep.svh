@@ -311,5 +311,5 @@ task automatic reset_sweep(input int kind, input bit write, input bit abandons, 
   $display("  reg_ack high after edges %0d and later, until the reset ended: %0d times in all sweeps so far",
            SWEEP_ACK_WINDOW + 1, sweep_late_acks);
   sweep_total_offsets += sweep_offsets;
-  sweep_total_acks += sweep_ack_count[1] + sweep_ack_count[2];
+  sweep_total_acks += sweep_rise_count[1] + sweep_rise_count[2];
 endtask

@@ -417,7 +417,7 @@ task automatic test_reset_both();
   reset_sweep(SWEEP_BOTH, 1, 0, ADDR_CHARACTERS);
   reset_sweep(SWEEP_BOTH, 0, 1, ADDR_CHARACTERS);
   reset_sweep(SWEEP_BOTH, 0, 0, ADDR_CHARACTERS);
-  $display("reset sweeps: %0d offsets, %0d acknowledges in the window", sweep_total_offsets, sweep_total_acks);
+  $display("reset sweeps: %0d offsets, %0d acknowledges rising at edge 1 or 2 after the fall", sweep_total_offsets, sweep_total_acks);
 endtask
 
 task automatic test_reset_reg();
@@ -453,7 +453,7 @@ task automatic test_reset_reg();
   reset_sweep(SWEEP_REG, 1, 0, ADDR_CHARACTERS);
   reset_sweep(SWEEP_REG, 0, 1, ADDR_CHARACTERS);
   reset_sweep(SWEEP_REG, 0, 0, ADDR_CHARACTERS);
-  $display("reset sweeps: %0d offsets, %0d acknowledges in the window", sweep_total_offsets, sweep_total_acks);
+  $display("reset sweeps: %0d offsets, %0d acknowledges rising at edge 1 or 2 after the fall", sweep_total_offsets, sweep_total_acks);
 endtask
 
 // core_rst_n over every cycle of a write and a read
@@ -461,7 +461,7 @@ task automatic test_reset_cross();
   reset_sweep(SWEEP_CORE, 1, 0, ADDR_CHARACTERS);
   reset_sweep(SWEEP_CORE, 1, 0, ADDR_CONTROL);
   reset_sweep(SWEEP_CORE, 0, 0, ADDR_CHARACTERS);
-  $display("reset sweeps: %0d offsets, %0d acknowledges in the window", sweep_total_offsets, sweep_total_acks);
+  $display("reset sweeps: %0d offsets, %0d acknowledges rising at edge 1 or 2 after the fall", sweep_total_offsets, sweep_total_acks);
 endtask
 
 // both resets with the host holding a CONTROL write across them: a listed miss
@@ -469,5 +469,5 @@ endtask
 // ENABLE stay clear and the register port serves the held write as a new one
 task automatic test_reset_held_enable();
   reset_sweep(SWEEP_BOTH, 1, 0, ADDR_CONTROL);
-  $display("reset sweeps: %0d offsets, %0d acknowledges in the window", sweep_total_offsets, sweep_total_acks);
+  $display("reset sweeps: %0d offsets, %0d acknowledges rising at edge 1 or 2 after the fall", sweep_total_offsets, sweep_total_acks);
 endtask
