@@ -28,4 +28,5 @@ Run                            Stage reached                WNS (ps)  TNS (ns)  
 ``signoff-3a`` (f7d7793)       ``make signoff``, stopped    n/a       n/a       -40.3   0         n/a    23,985 (51%)
 ``signoff-3`` (7388777)        whole ``make signoff``       +46.9     0         +9.1    0         0      23,985 (51%)
 ``release-1.0`` (7388777)      sign-off with release bars   +46.9     0         +9.1    0         0      23,985 (51%)
+``reset-sweep`` (5210dd3)      bench, mutants, gate level   n/a       n/a       n/a     n/a       n/a    23,985 (51%)
 =============================  ===========================  ========  ========  ======  ========  =====  ===================
