@@ -34,7 +34,9 @@ Coverage stays at 99.8% of lines (1,022 of 1,024) and 99.3% of branches (438 of
 441); mutants 29 of 30 (the same write-clock survivor) and 20 of 20 in control
 logic. Every run passes on both netlists from three random starts and from all
 ones; at gate level the reset runs now take 19 to 31 s each (2.1 s for
-``reset_core``). No layout check was run: the layout is that of release 1.0.
+``reset_core``). No layout check was run: the layout is that of release 1.0. Its
+picture is ``runs/pictures/signoff-3.png`` and its sign-off excerpts are in
+``runs/signoff-3.rst`` and ``runs/release-1.0.rst``.
 
 Offsets swept
 -------------
