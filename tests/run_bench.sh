@@ -4,32 +4,35 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
+design_json=${BENCH_DESIGN:-design.json}
 period_ns=0.952
 cell_model=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# the runs are the bench plusargs of design.json, or BENCH_PLUSARGS for one other run
+# the runs are the bench plusargs of the design file, or BENCH_PLUSARGS for one other run
 if [ -n "${BENCH_PLUSARGS:-}" ]; then
   runs=("$BENCH_PLUSARGS")
 else
-  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design_json"'"))["bench"]["plusargs"]))')
 fi
 if [ ${#runs[@]} -eq 0 ]; then
-  echo "no bench runs found in design.json"
+  echo "no bench runs found in $design_json"
   exit 1
 fi
 
-# design sources: the file list, or RTL_FILES to try the bench on other sources
+# design sources: those of the design file, or RTL_FILES to try the bench on other sources
+mapfile -t bench < <(python3 -c 'import json; b = json.load(open("'"$design_json"'"))["bench"]; print("\n".join(["-I" + d for d in b["inc"]] + b["files"]))')
 if [ -n "${RTL_FILES:-}" ]; then
   design=($RTL_FILES)
 else
-  design=(-f rtl/files.f tb/models/*.v "$cell_model")
+  mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design_json"'"))["files"]))')
+  design+=("$cell_model")
 fi
 
 mkdir -p "$build/logs"
 rm -f "$build"/logs/*.log
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module galeforce_pce_tb --Mdir "$build/obj" -o galeforce_pce_tb -Itb \
-  tb/galeforce_pce_tb.sv "${design[@]}" > "$build/build.log" 2>&1
+  --top-module galeforce_pce_tb --Mdir "$build/obj" -o galeforce_pce_tb \
+  "${bench[@]}" "${design[@]}" > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -n 30 "$build/build.log"
   echo "bench build failed, see $build/build.log"
