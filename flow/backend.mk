@@ -1,6 +1,8 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KLAYOUT ?= klayout
 VIEW_DIR := $(FLOW_BUILD)/views
+VIEW_STAGE ?= 9_eco
+export VIEW_STAGE
 ROUTE_SLACK_FLOOR ?=
 ROUTER_HOOKS ?=
 export ROUTE_SLACK_FLOOR ROUTER_HOOKS
@@ -34,17 +36,17 @@ eco: $(FLOW_BUILD)/9_eco.odb
 # layout views
 # One session writes the database, DEF, netlist, abstract and pin order, and
 # one session for each corner writes its parasitics and timing model.
-$(VIEW_DIR)/$(TOP).def: $(FLOW_BUILD)/9_eco.odb flow/views.tcl $(FLOW_SETTINGS) flow/backend.tcl
+$(VIEW_DIR)/$(TOP).def: $(FLOW_BUILD)/$(VIEW_STAGE).odb flow/views.tcl $(FLOW_SETTINGS) flow/backend.tcl
 	@mkdir -p $(VIEW_DIR)
 	VIEW=final $(ROUTER) -exit flow/views.tcl > $(VIEW_DIR)/final.log 2>&1 \
 		|| { tail -n 30 $(VIEW_DIR)/final.log; exit 1; }
 
-$(VIEW_DIR)/$(TOP)_SS.lib: $(FLOW_BUILD)/9_eco.odb flow/views.tcl $(FLOW_SETTINGS) flow/backend.tcl $(FLOW_SDC)
+$(VIEW_DIR)/$(TOP)_SS.lib: $(FLOW_BUILD)/$(VIEW_STAGE).odb flow/views.tcl $(FLOW_SETTINGS) flow/backend.tcl $(FLOW_SDC)
 	@mkdir -p $(VIEW_DIR)
 	VIEW=slow $(ROUTER) -exit flow/views.tcl > $(VIEW_DIR)/slow.log 2>&1 \
 		|| { tail -n 30 $(VIEW_DIR)/slow.log; exit 1; }
 
-$(VIEW_DIR)/$(TOP)_FF.lib: $(FLOW_BUILD)/9_eco.odb flow/views.tcl $(FLOW_SETTINGS) flow/backend.tcl $(FLOW_SDC)
+$(VIEW_DIR)/$(TOP)_FF.lib: $(FLOW_BUILD)/$(VIEW_STAGE).odb flow/views.tcl $(FLOW_SETTINGS) flow/backend.tcl $(FLOW_SDC)
 	@mkdir -p $(VIEW_DIR)
 	VIEW=fast $(ROUTER) -exit flow/views.tcl > $(VIEW_DIR)/fast.log 2>&1 \
 		|| { tail -n 30 $(VIEW_DIR)/fast.log; exit 1; }

@@ -39,3 +39,70 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/stamp tools/synth.tcl constraints/func.sdc
 endif
 
 eco-synth: $(ECO_SYNTH_NETLIST)
+
+# base check
+# The ECO starts from the 1.0 database as this checkout builds it, and its
+# views must equal those handed off with release 1.0.
+ECO_BASE_FLOW := build/flow
+ECO_BASE_VIEWS := $(ECO_BASE_FLOW)/views
+ECO_BASE_RECORD := runs/release-1.0.rst
+ECO_BASE_FILES := $(TOP).v $(TOP).gds $(TOP).lef $(TOP).pins $(TOP)_SS.lib $(TOP)_FF.lib $(TOP)_SS.spef $(TOP)_FF.spef
+
+.PHONY: check-eco-base selftest-eco-base
+check-eco-base: views
+	@mkdir -p $(ECO_DIR)
+	$(PYTHON) scripts/check_eco_base.py --record $(ECO_BASE_RECORD) --require $(TOP).v $(TOP).gds \
+		--views $(ECO_BASE_VIEWS) > $(ECO_DIR)/base_check.txt; status=$$?; cat $(ECO_DIR)/base_check.txt; exit $$status
+
+# a copy of the views with one byte of the netlist changed must fail
+selftest-eco-base: views
+	rm -rf $(ECO_DIR)/selftest_base && mkdir -p $(ECO_DIR)/selftest_base
+	cp $(addprefix $(ECO_BASE_VIEWS)/,$(TOP).v $(TOP).gds) $(ECO_DIR)/selftest_base/
+	printf '\n' >> $(ECO_DIR)/selftest_base/$(TOP).v
+	! $(PYTHON) scripts/check_eco_base.py --record $(ECO_BASE_RECORD) --require $(TOP).v $(TOP).gds \
+		--views $(ECO_DIR)/selftest_base
+	@echo "selftest-eco-base: the changed netlist fails the base check"
+
+# cones
+# Registers whose next state the patch changes, and the patched netlist's
+# fan-in cones of them, found by comparing the two synthesized netlists.
+ECO_CONES := $(ECO_DIR)/cones.txt
+ECO_CONE_LEFS := $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+$(ECO_CONES): $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --base $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+		$(addprefix --lef ,$(ECO_CONE_LEFS)) $(addprefix --lib ,$(SLOW_LIBS)) --patch $@.new > $(ECO_DIR)/cones.log \
+		|| { cat $(ECO_DIR)/cones.log; exit 1; }
+	@sed -n '1,/^cone cells/p' $(ECO_DIR)/cones.log
+	mv $@.new $@
+
+# ECO stage on the routed base
+# Its stamp hashes the scripts, the cone list and the base's own stamp, as
+# the flow's stages do, so that it runs again only when one of them changes.
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_STAGE := 10_function_eco
+eco_stage_inputs := flow/functional_eco.tcl flow/backend.tcl $(FLOW_SDC) $(ROUTER_HOOKS) $(ECO_CONES) \
+	$(ECO_BASE_FLOW)/scan_chains.txt $(ECO_BASE_FLOW)/9_eco.sha
+
+$(ECO_FLOW)/$(ECO_STAGE).sha: $(ECO_BASE_FLOW)/9_eco.odb $(ECO_CONES) FORCE
+	@mkdir -p $(ECO_FLOW)
+	@cat $(FLOW_SETTINGS) $(eco_stage_inputs) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).sha
+	$(MAKE) --no-print-directory check-eco-base
+	@rm -f $@
+	FLOW_BUILD=$(ECO_FLOW) ECO_BASE=$(ECO_BASE_FLOW)/9_eco.odb ECO_BASE_CHAINS=$(ECO_BASE_FLOW)/scan_chains.txt \
+		ECO_PATCH=$(ECO_CONES) $(ROUTER) -exit flow/functional_eco.tcl > $(ECO_FLOW)/$(ECO_STAGE).log 2>&1 \
+		|| { tail -n 30 $(ECO_FLOW)/$(ECO_STAGE).log; exit 1; }
+	@grep -E "^(base|patch|gates removed|scan chain|ECO)" $(ECO_FLOW)/$(ECO_STAGE).log
+
+.PHONY: function-eco eco-views
+function-eco: $(ECO_FLOW)/$(ECO_STAGE).odb
+	$(PYTHON) scripts/clock_layers.py $(ECO_FLOW)/$(ECO_STAGE).def
+	$(PYTHON) scripts/m7_reservation.py $(ECO_FLOW)/$(ECO_STAGE).def
+
+# views of release 1.1, by the same rules from the ECO database
+ECO_VIEW_DIR := $(ECO_FLOW)/views
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) VIEW_STAGE=$(ECO_STAGE)
+eco-views: function-eco
+	$(ECO_MAKE) views picture worst-paths

@@ -6,12 +6,13 @@ source [file join [file dirname [info script]] backend.tcl]
 # session named final writes the layout views.
 set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "final"}]
 set view_dir [file join $::env(FLOW_BUILD) views]
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "9_eco"}]
 file mkdir $view_dir
 set_thread_count $thread_count
 
 if {$view eq "final"} {
     read_kit_libraries
-    read_db [stage_path 9_eco odb]
+    read_db [stage_path $view_stage odb]
     set block [ord::get_db_block]
 
     write_db [file join $view_dir $design_top.odb]
@@ -97,7 +98,7 @@ set ::env(SIGNOFF_ROLE) $view
 foreach lib [expr {$view eq "slow" ? $slow_libs : $fast_libs}] {
     read_liberty $lib
 }
-read_db [stage_path 9_eco odb]
+read_db [stage_path $view_stage odb]
 set_wire_values
 
 # The kit ships one set of extraction rules, so both corners carry the same

@@ -44,6 +44,14 @@ anything; the checksums of its files::
     9c53c0680e54421a437f7c345e92cf1b4fd6efcbcb88832cbc4dc6937ec76751  galeforce_pce_shift_FF.sdc
     ae127681cd99d1e2f1c8d48463bcf6d2970017cd80ae7827ecb440ef832cba96  galeforce_pce.clock_layers.txt
 
+The GDS holds the time it was written in its library and structure headers,
+so a rebuild of the same layout differs from it in those bytes alone. Its
+checksum with those dates set to zero, taken from the hand-off file above by
+``scripts/check_eco_base.py --content``, is what the base check of release
+1.1 compares a rebuilt GDS with::
+
+    5e0abf777853b579f52e194c06b83eaf50c20b83599c149520b13f11b5dcf17b  galeforce_pce.gds (dates zeroed)
+
 The own checks of ``signoff-3`` passed except the trunk layers, and the
 abstract check with chip wires in the bands, the Liberty comparison and the
 clock figures are among them (record ``signoff-3``).
