@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each row below gives a failing case that was
 shown, its severity, the change made to the plan or the reason for none, and the
 testbench run (``+test=NAME``) or flow record that covers it. The later rows
-cover the cases settled while the units were being specified.
+cover the cases settled while the units were being specified, and the last
+section the functional ECO of release 1.1.
 
 Ordinary operation
 ------------------
@@ -210,7 +211,8 @@ Cases settled during the unit specification
      - serious
      - A request pending at the end of a core reset is served once, but its
        ``ENABLE`` bit is ignored. Only a request raised after the reset can set
-       it. With both resets together this does not hold (last row).
+       it. With both resets together release 1.0 misses this (row of both
+       resets below).
      - ``+test=reset_cross``, ``+test=reset_core``
    * - After a core reset in mid-traffic the receiver cannot tell that the
        record it was assembling will never end.
@@ -260,10 +262,10 @@ Cases settled during the unit specification
        offsets swept: each one at which the write was not acknowledged before
        the third edge).
      - serious
-     - Open in release 1.0, whose RTL is frozen; to be fixed as an ECO. The
-       intended outcome is that of a core reset alone (``DISCARD`` written,
-       ``ENABLE`` clear). A host that ``reg_rst_n`` also resets drops the
-       request and does not meet it.
+     - Open in release 1.0, whose RTL is frozen, and fixed in release 1.1 by an
+       ECO (section Release 1.1). The outcome is that of a core reset alone
+       (``DISCARD`` written, ``ENABLE`` clear). A host that ``reg_rst_n`` also
+       resets drops the request and does not meet it.
      - ``+test=reset_held_enable`` (fails; outside the sign-off runs, run by
        ``make check-held-enable``)
    * - Six units load their datapath register groups through enables on the
@@ -289,3 +291,104 @@ Cases settled during the unit specification
        because the record's timestamp columns also put its group behind 10
        others. In that run no field under the condition exceeds 22 cycles.
      - ``+test=latency`` (case ``random``, record 114)
+
+Release 1.1 (functional ECO)
+----------------------------
+
+Release 1.1 fixes the listed defect of release 1.0 by a change to the register
+side, made as an ECO on the routed database of 1.0. The first row gives the
+defect and its fix, and the rows after it the cases worked through the plan of
+the ECO before its RTL was written. The patched testbench runs in the reset runs
+of the 1.1 design, and their results go into record ``release-1.1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - ``reset_held_enable``
+     - With both resets falling together and a host outside them that holds a
+       ``CONTROL`` write of 0x3 across them, ``ENABLE`` is set after the resets
+       (0x3 read where 0x2 is expected), at 13 of 60 offsets of the sweep (run
+       ``reset-sweep``). The register-port reset drops the request level, so the
+       core sees a low that the host never made and takes the request raised
+       again as new.
+     - serious
+     - The register port keeps a mark that the host has dropped ``reg_req``
+       since the core reset, and the core's request capture takes it into
+       ``access_stale``, so that ``ENABLE`` is written only when the test of
+       release 1.0 and the mark both find the request new. The RTL and testbench
+       of 1.0 stay as they are, and the change is applied as patches to copies.
+     - ``+test=reset_both`` of the patched testbench, sweep of a held
+       ``CONTROL`` write (0x2 expected), run ``reset_both``, record
+       ``release-1.1``
+   * - F1
+     - A mark set by any low sample of ``reg_req`` once the core reset is seen
+       calls new a request raised well inside a core reset. A host idle at core
+       cycle 3 after the fall that raises a ``CONTROL`` write of 0x3 at core
+       cycle 4 reads 0x3 afterwards, where the interface gives 0x2 (and release
+       1.0 for ``core_rst_n`` alone). A mark set only after the end of the reset
+       is seen drops ``ENABLE`` for a host that raises its request at the first
+       ``reg_clk`` edge after both resets rise, because the end is seen two or
+       three edges late.
+     - serious
+     - While the core reset is seen on ``reg_clk``, the mark follows the last
+       three samples of ``reg_req``, and after its end any low sample sets it.
+       The samples are taken by a flip-flop with no reset, so the register-port
+       reset does not hide the host's level. Three flip-flops in all. The
+       interface states the edge from which a raised request is new, for each
+       reset.
+     - Sweeps of a request raised at each ``reg_clk`` edge from the fall to two
+       edges past the synchronized end, for ``core_rst_n`` alone and for both
+       resets, and the directed cases, in the patched testbench (runs
+       ``reset_cross`` and ``reset_both``, record ``release-1.1``)
+   * - F2
+     - A mark frozen with the held request fields stays 1 through a core reset
+       alone, because the request level does not fall. Taken as the test of a
+       new request, it lets the core serve the held request after its reset and
+       set ``ENABLE`` at all 13 served-once offsets of the ``CONTROL`` sweep of
+       ``reset_cross`` (run ``reset-sweep``), 0x3 read where 0x2 is expected.
+     - serious
+     - The mark is a live level and crosses as a qualified signal. ``ENABLE``
+       is written only when the test of release 1.0 and the mark both find the
+       request new.
+     - ``+test=reset_cross`` of the patched testbench, sweep of a ``CONTROL``
+       write with the outcomes of release 1.0 (run ``reset_cross``, record
+       ``release-1.1``)
+   * - F3
+     - A new ``reg_clk`` flip-flop stitched into a chain beside the other
+       ``reg_clk`` registers joins one of chains 3 to 6, which hold 1,002
+       registers while chains 12 to 15 hold 1,001 (``signoff-3``), so the
+       lengths differ by 2 and the chain check fails. Put into one of chains 12
+       to 15, it needs a lockup latch.
+     - serious
+     - Each new ``reg_clk`` flip-flop heads one of chains 12 to 14 with a lockup
+       latch of its own. Each added cell is a named exception of the comparison
+       with the frozen netlist.
+     - Chain check and scan shift simulation on the ECO netlist (record
+       ``release-1.1``)
+   * - F4
+     - Committing the netlist of 1.0 as the base of the ECO breaks the rule that
+       the frozen design's RTL and scripts stay such that ``make`` rebuilds its
+       database. Synthesizing the patched RTL into ``build/synth`` changes the
+       flow's netlist, so every stage of the base runs again.
+     - serious
+     - The patches are applied to copies, which are synthesized into
+       ``build/eco/synth``. Before the ECO stage the base database is checked
+       against the checksums of the 1.0 hand-off.
+     - Base checksum comparison (``make check-eco-base``) and the frozen check
+       of the ECO sign-off
+   * - F5
+     - The mark captured in a new ``core_clk`` flip-flop, or fed straight to
+       ``enable``, gives a ``reg_clk`` to ``core_clk`` path outside the hold
+       false path of the shift constraints, which names its end pins. At FF
+       such a path once failed hold by 40.3 ps (run ``signoff-3a``), and the
+       flow repairs hold in the functional mode only.
+     - minor
+     - The mark is captured only in the request capture register
+       (``access_stale``), whose D pin the existing exception names.
+     - Sign-off hold in shift mode at FF (record ``release-1.1``)

@@ -11,6 +11,14 @@ design behind it in *Galeforce-PCE specification*.
 Layout figures below come from the closing run ``signoff-3`` (commit
 7388777), the layout of release 1.0, unless another run is named.
 
+Release 1.1 is the layout of release 1.0 with one functional change, made as
+an ECO on the routed database of 1.0 (see `Register port`_). It has the same
+outline, pins, pin order, LEF abstract and clock tree as 1.0, so a chip built
+around 1.0 takes 1.1 without a change of placement or routing. Its hand-off
+views are written from the ECO database. Its sign-off record is
+``release-1.1``, and its sign-off figures are not yet known, so every layout
+figure here is that of 1.0.
+
 Outline
 -------
 
@@ -197,7 +205,9 @@ because 204 clock gates each root a tree of their own below the gate.
 
 The 22 macro clock pins belong to the 14 macros and are fed by the
 ``core_clk`` tree. No macro is on ``reg_clk``, whose 90 sinks are 86
-flip-flops and the 4 scan lockup latches. The timing model refers every arc
+flip-flops and the 4 scan lockup latches. Release 1.1 adds three flip-flops and
+three lockup latches on the ``reg_clk`` tree of 1.0, whose buffers it keeps.
+Their latency and skew are not yet measured. The timing model refers every arc
 to the clock port and already holds this latency. The chip's tree builder
 takes it as the insertion delay behind each copy's clock pin, and the chip's
 timing does not add it again.
@@ -230,12 +240,37 @@ period outside the block (see `Constraints`_).
 Three cases at resets matter to the chip's host. For either reset,
 ``reg_ack`` may still be high after the first and second ``reg_clk`` edges
 after the raw fall, and an acknowledge that rises there reports a completed
-access; after ``core_rst_n`` the reset then clears what that access set. A
+access. After ``core_rst_n`` the reset then clears what that access set. A
 request still held after a register-port reset is served again, so a write is
-applied twice. A ``CONTROL`` write that a host holds across both resets falling
-together sets ``ENABLE`` after them in release 1.0, an open defect: a host on
-``reg_rst_n`` drops its request and does not meet it. *Galeforce-PCE
-interface*, section Resets, gives the outcome for each reset and host.
+applied twice. A ``CONTROL`` write sets ``ENABLE`` after a core reset only when
+its request was raised after the reset, and the edge from which it counts as
+raised after depends on the reset.
+
+In the table, edge 1 is the first ``reg_clk`` rising edge after the raw rise
+of ``core_rst_n`` (both resets rise together), edge 0 the last one at or before
+it, and a host raises its request at edge j when it drives ``reg_req`` high
+after edge j. A request raised before the edge of the "either" column leaves
+``ENABLE`` clear. *Galeforce-PCE interface*, section Resets, gives the full
+rule.
+
+====================  ========================  ========  ==================  ==========
+Reset                 Host                      Release   ``ENABLE`` set      Either
+====================  ========================  ========  ==================  ==========
+``core_rst_n`` alone  outside the reset         1.0, 1.1  j >= 0              j = -1
+both together         in or outside the resets  1.1       j >= 1              j = 0
+both together         in or outside the resets  1.0       every request
+``reg_rst_n`` alone   in or outside the reset   1.0, 1.1  every request
+====================  ========================  ========  ==================  ==========
+
+In release 1.1 a ``CONTROL`` write that a host holds across both resets
+falling together is served once after them with ``ENABLE`` clear, as after
+``core_rst_n`` alone, so a write of 0x3 reads 0x2 afterwards. Release 1.0 sets
+``ENABLE`` there, which is its listed defect (13 of 60 offsets of the reset
+sweep, run ``reset-sweep``). A host on ``reg_rst_n`` drops its request and
+does not meet it in either release. Software that reloads the tables after a
+core reset and then writes ``CONTROL`` raises that write well past these
+edges. ``VERSION`` reads the same in both releases, so software cannot tell
+them apart by it.
 
 Output stream restart
 ---------------------
@@ -259,13 +294,18 @@ Port                  Dir  Width  Use
 ====================  ===  =====  =================================================
 
 The 16,028 registers form 16 chains of 1,001 to 1,002 registers (12 of 1,002
-and 4 of 1,001 on ``signoff-3``). Chains 3 to 6 start with the ``reg_clk``
-registers (25, 29, 27 and 5 of them) and pass to their ``core_clk`` registers
-through one lockup latch each (``DLLx1_ASAP7_75t_R``, ``scan_lockup_3`` to
-``scan_lockup_6``), clocked by ``reg_clk``. Each register passes its scan data
-on from its inverting output, so the data is inverted at every register. The
-order of every chain is written to ``scan_chains.txt`` in the flow folder when
-the chains are stitched (``make place``).
+and 4 of 1,001, chains 12 to 15, on ``signoff-3``). Chains 3 to 6 start with
+the ``reg_clk`` registers (25, 29, 27 and 5 of them) and pass to their
+``core_clk`` registers through one lockup latch each (``DLLx1_ASAP7_75t_R``,
+``scan_lockup_3`` to ``scan_lockup_6``), clocked by ``reg_clk``. Each register
+passes its scan data on from its inverting output, so the data is inverted at
+every register. The order of every chain is written to ``scan_chains.txt`` in
+the flow folder when the chains are stitched (``make place``).
+
+In release 1.1 each of the three ``reg_clk`` flip-flops that the ECO adds heads
+one of chains 12 to 14 and passes to that chain's ``core_clk`` registers through
+a lockup latch of its own, clocked by ``reg_clk``. Chains 12 to 14 then hold
+1,002 registers, chain 15 keeps 1,001, and the other chains are unchanged.
 
 In shift both clocks run at 10 ns (100 MHz) and are driven in phase,
 ``scan_en`` is 1, and both resets are held high. The shift constraints give
@@ -283,7 +323,9 @@ test timing allows for it. No figure for that delay is given here.
 Views
 -----
 
-``make views`` writes the layout views into ``build/flow/views``.
+``make views`` writes the layout views into ``build/flow/views``. The hand-off
+views of release 1.1 are written from the ECO database, with the LEF abstract
+and pin order of 1.0.
 ``make handoff`` runs ``make views``, then copies the chip's set into
 ``build/flow/handoff``, writes the files the views lack and lists the
 checksums in ``SHA256SUMS``.

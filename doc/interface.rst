@@ -8,6 +8,11 @@ signed coefficients at their column's scale, and timestamp fields become signed
 counters through a four-phase register port on its own clock. This document
 gives everything that can be observed at the ports, with ``LANES`` = 2.
 
+The text holds for releases 1.0 and 1.1. They differ in one case only, the
+``ENABLE`` bit of a ``CONTROL`` write served after both resets together (see
+`Requests after a core reset`_), and where a rule holds for one release the
+text names it. ``VERSION`` reads the same in both.
+
 Ports
 -----
 
@@ -627,9 +632,9 @@ Acknowledge after a reset falls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both raw resets reach ``reg_clk`` through two-flop synchronizers, and
-``reg_ack`` is a flip-flop cleared synchronously. Number the ``reg_clk`` rising
-edges from the first one after the raw reset falls (edge 1). For
-``core_rst_n``, ``reg_rst_n`` and both together:
+``reg_ack`` is a flip-flop cleared synchronously. In this subsection the
+``reg_clk`` rising edges are numbered from the first one after the raw reset
+falls (edge 1). For ``core_rst_n``, ``reg_rst_n`` and both together:
 
 * ``reg_ack`` may be high after edges 1 and 2, because it was high already or
   because it rises at one of them. It is low after edge 3 and stays low up to
@@ -685,21 +690,92 @@ is outside the reset holds ``reg_req`` until it is acknowledged. A host that
    * - both
      - outside the reset
      - Complete, and then undone by the core reset as above.
-     - Served once after the resets, as for ``core_rst_n`` alone. Release 1.0
-       departs from this for a ``CONTROL`` write: the register-port reset drops
-       the request level, the core takes the request that the port raises
-       again as a new one, and ``ENABLE`` is set. This is an open defect.
+     - Served once after the resets, as for ``core_rst_n`` alone, so a
+       ``CONTROL`` write of 0x3 reads 0x2 afterwards. Release 1.0 departs from
+       this for a ``CONTROL`` write: the register-port reset drops the request
+       level, the core takes the request that the port raises again as a new
+       one, and ``ENABLE`` is set. This is a defect of release 1.0, fixed in
+       release 1.1.
 
 Every write in the register map gives the same state when applied twice,
 except a counter clear, which also drops the events counted in between.
 
+Requests after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``CONTROL`` write sets ``ENABLE`` only when its request is new, which means
+that the host raised it after the core reset. Any other request is served once
+with its ``ENABLE`` bit ignored. Which request is new is set by the ``reg_clk``
+edge at which the host raises it, with the edges numbered from the raw rise of
+``core_rst_n`` (with both resets, they rise together):
+
+* edge 1 is the first ``reg_clk`` rising edge after the raw rise, edge 0 the
+  last one at or before it, edge -1 the one before, and so on;
+* a host raises its request at edge j when it drives ``reg_req`` high after
+  edge j, so that edge j + 1 is the first to sample it high, and then holds
+  ``reg_req`` until ``reg_ack`` rises;
+* a host that ``reg_rst_n`` held and that raises its request at once after the
+  rise raises it at edge 0.
+
+.. list-table:: ``ENABLE`` after a ``CONTROL`` write with ``ENABLE`` set, release 1.1
+   :header-rows: 1
+   :widths: 18 30 16 12 24
+
+   * - Reset
+     - Host
+     - ``ENABLE`` clear
+     - Either
+     - ``ENABLE`` set
+   * - ``core_rst_n``
+     - outside the reset
+     - j <= -2
+     - j = -1
+     - j >= 0
+   * - both
+     - outside the resets, holding ``reg_req``
+     - j <= -1
+     - j = 0
+     - j >= 1
+   * - both
+     - in the resets, ``reg_req`` low by edge 1 after the fall
+     -
+     - j = 0
+     - j >= 1
+   * - ``reg_rst_n``
+     - in or outside the reset
+     -
+     -
+     - every request
+
+Either value of ``ENABLE`` is a correct outcome at the edges of the middle
+column. With ``core_rst_n`` alone it depends on where edge 1 falls among the
+``core_clk`` cycles, and with both resets on whether the ``reg_clk``
+synchronizer of the core reset takes the rise at edge 1 or at edge 2.
+
+A request held across the fall of a core reset, alone or with the
+register-port reset, therefore leaves ``ENABLE`` clear, and a ``CONTROL`` write
+of 0x3 reads 0x2 afterwards. So does a request raised well inside a core reset.
+
+Release 1.0 gives the same rows for ``core_rst_n`` alone and for ``reg_rst_n``
+alone. With both resets it takes every request that it serves after them as
+new and sets ``ENABLE``, held requests included, because the register-port
+reset holds the request level low until that reset has ended on ``reg_clk``.
+This is the defect of release 1.0 listed as ``reset_held_enable``. In the
+reset sweep (run ``reset-sweep``) it set ``ENABLE`` at 13 of 60 offsets of a
+held ``CONTROL`` write, every one at which the write was not acknowledged
+before edge 3 after the fall.
+
 After a core reset the software reloads the descriptors and masks (at least the
 descriptor high words, which rewrite the type table), then writes ``CONTROL``
 with ``ENABLE`` set, and with ``DISCARD`` set when the upstream may be in
-mid-record. The first beat offered after that write is accepted in the cycle
+mid-record. The request of that write must be raised after the reset, at
+edge 0 or later after ``core_rst_n`` alone and at edge 1 or later after both
+resets, and the reload writes ahead of it place it well past these edges. The
+first beat offered after that write is accepted in the cycle
 ``s_axis_tready`` is high. After a register-port reset, a request may be raised
-in the first ``reg_clk`` cycle after ``reg_rst_n`` rises. It is held by the
-handshake until the port samples it.
+in the first ``reg_clk`` cycle after ``reg_rst_n`` rises, the cycle that
+starts at the first edge after the rise. It is held by the handshake until the
+port samples it.
 
 Where requests meet
 -------------------
@@ -732,8 +808,9 @@ Where requests meet
        acknowledged before then and is still held high when the reset ends is
        served exactly once after it. If it writes ``CONTROL``, its ``ENABLE``
        bit is ignored and ``DISCARD`` is written, so only a request raised
-       after the reset can set ``ENABLE`` (release 1.0 misses this when both
-       resets fall together, see section Resets). An acknowledge at the first
+       after the reset can set ``ENABLE``. Release 1.0 misses this when both
+       resets fall together, and release 1.1 keeps it (see
+       `Requests after a core reset`_). An acknowledge at the first
        or second edge reports a completed access, and the reset then
        overwrites what that write set in ``CONTROL``, ``CHARACTERS`` or the
        counters.

@@ -15,6 +15,12 @@ are given in *Galeforce-PCE interface*. This document gives the design behind
 them: the pipeline and its latency, the memories, the clocks and resets, the
 floorplan and the throughput.
 
+The text holds for releases 1.0 and 1.1. Release 1.1 is the layout of 1.0 with
+one change to the register side, made as an ECO: a mark that the host has
+dropped its request since the core reset, taken into the core's test of a new
+request (see `Stale requests`_). Where a rule holds for one release the text
+names it. Netlist and layout figures are those of release 1.0.
+
 Design parameter
 ----------------
 
@@ -498,7 +504,8 @@ The following registers are clocked by ``core_clk`` or ``reg_clk`` directly.
    * - ``held_count``, ``held_last`` and ``held_quote_open`` of the scheduler
      - 8 bits, not gated
    * - ``register_port`` and ``control_registers``
-     - control registers of the register side
+     - control registers of the register side, and in release 1.1 the three
+       flip-flops of the request mark, which have no reset
 
 Crossings
 ~~~~~~~~~
@@ -507,8 +514,54 @@ Apart from the core reset, two levels cross between the domains, each through a
 two-flop ``synchronizer``. They are the request level from ``reg_clk`` to
 ``core_clk`` and the acknowledge level back. The address, write data, write flag and read data are
 held in registers without reset for the whole handshake, so they are stable
-whenever the other side samples them. Every crossing has a maximum delay of one
-``core_clk`` period and no hold check.
+whenever the other side samples them. Release 1.1 adds one qualified level, the
+request mark, which the core takes only in its request capture register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 18 30
+
+   * - Signal
+     - Captured by
+     - Release
+     - Kind
+   * - ``request_level``
+     - ``u_control.u_request_sync``
+     - 1.0, 1.1
+     - two-flop synchronizer
+   * - ``ack_level``
+     - ``u_register_port.u_ack_sync``
+     - 1.0, 1.1
+     - two-flop synchronizer
+   * - ``request_we``, ``request_addr``, ``request_wdata``
+     - ``u_control.access_we``, ``access_addr``, ``access_wdata``
+     - 1.0, 1.1
+     - held while the request level is high
+   * - ``read_data``
+     - ``u_register_port.reg_rdata``
+     - 1.0, 1.1
+     - held while the acknowledge level is high
+   * - ``request_dropped``
+     - ``u_control.access_stale``
+     - 1.1
+     - changes only while ``reg_req`` is low or the core reset is seen on
+       ``reg_clk``
+
+The request capture register loads while the synchronized request level is
+high and before the core acknowledges, and the host holds ``reg_req`` high from
+the edge before the request level rises until ``reg_ack`` rises. At the capture
+the mark can therefore change only under the core reset. Where the capture can
+meet such a change, either the test of release 1.0 already finds the request
+stale, or the request was raised at an edge at which *Galeforce-PCE
+interface*, section Resets, allows both outcomes.
+
+Every crossing has a maximum delay of one ``core_clk`` period and no hold
+check. In shift mode a scan flip-flop ignores its D pin, so the shift
+constraints leave out the hold check from ``reg_clk`` to the D pins of the
+core's access registers (``access_*``) and of the first stage of the request
+synchronizer. ``access_stale`` is one of them, so the same exception covers the
+mark. The chains cross between the clocks at the lockup latches, which keep
+their hold checks.
 
 Resets
 ~~~~~~
@@ -519,7 +572,9 @@ The core reset also feeds a second ``reset_synchronizer`` on ``reg_clk``. While
 that copy is low, ``reg_ack`` and the acknowledge synchronizer are held clear,
 so a request still held high is served once after the reset. The copy acts at
 the third ``reg_clk`` edge after the raw fall, so an acknowledge can still rise
-at the first or second edge for an access that the reset then undoes.
+at the first or second edge for an access that the reset then undoes. In
+release 1.1 the same copy also steers the request mark (see
+`Stale requests`_).
 *Galeforce-PCE interface*, section Resets, states these windows for both
 resets, and the reset runs sweep them over every cycle of a handshake.
 
@@ -590,6 +645,81 @@ resets are therefore specified as low for at least 32 ``core_clk`` cycles and at
 least 6 ``reg_clk`` cycles, with both clocks running. This covers both tables at
 any ratio of the two clocks, because max(6 r, 32 c) >= r + 20 c for every pair
 of periods r and c.
+
+Stale requests
+~~~~~~~~~~~~~~
+
+A request that the core serves after a core reset sets ``ENABLE`` only when it
+is new, which means that the host raised it after the reset. The core decides
+this when it takes the request into its capture register, which loads
+``access_we``, ``access_addr``, ``access_wdata`` and ``access_stale`` from the
+held fields while the state is idle, the synchronized request level is high and
+the acknowledge level is low. A ``CONTROL`` write then always writes
+``DISCARD``, and writes ``ENABLE`` only when ``access_stale`` is 0.
+
+The test of release 1.0 is ``request_fresh`` in ``control_registers``. The core
+reset clears it, and it is set from the third ``core_clk`` edge after the reset
+ends at the first edge at which the synchronized request level is low, which
+is the level that the request synchronizer sampled two edges before. It stays
+set until the next core reset, and ``access_stale`` is loaded with
+``~request_fresh``. A register-port reset clears the request level, so with
+both resets together the core sees a low that the host never made, and takes a
+request held across them as new (the defect of release 1.0, listed as
+``reset_held_enable``).
+
+Release 1.1 adds three flip-flops to ``register_port`` on ``reg_clk`` and keeps
+the test of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Register
+     - Reset
+     - Next value
+   * - ``request_history[1:0]``
+     - none
+     - ``{request_history[0], reg_req}`` at every edge
+   * - ``request_dropped``
+     - none
+     - while the core reset is seen (``core_reset_n`` of
+       ``u_core_reset_seen`` low), ``~(reg_req & request_history[0] &
+       request_history[1])``. After that, 1 when ``reg_req`` is low, and
+       unchanged otherwise.
+   * - ``access_stale`` (``control_registers``)
+     - none
+     - ``~(request_fresh & request_dropped)``, at the capture
+
+The mark is a live level. While the core reset is seen on ``reg_clk`` it follows
+the last three samples of ``reg_req`` and is set if any of them was low, so a
+request held across the reset, or raised well inside it, leaves it clear. Once
+the end of the reset is seen, any low sample sets it until the next core reset.
+No reset touches the three flip-flops, so they record what the host drove while
+the register port was held. With ``reg_req`` low through a power-up reset, the
+mark is set by the end of the reset.
+
+The ``reg_clk`` copy of the core reset takes the raw rise at edge 1 (case A) or,
+when the rise falls inside the setup window of edge 1, at edge 2 (case B), with
+the edges numbered from the raw rise as in *Galeforce-PCE interface*, section
+Resets. The core reset is seen up to and including edge 2 in case A and edge 3
+in case B. The last mark written under the reset therefore takes the samples
+of edges 0 to 2 (case A) or 1 to 3 (case B). With both resets, the request level
+rises only after the register-port reset has ended, at edge 4 at the earliest,
+so the core captures the mark after its last change under the reset. A request
+raised at edge 0, first sampled high at edge 1, is then new in case A and stale
+in case B, whether or not ``reg_rst_n`` held its host. A zero-delay simulation
+always gives case A, so the testbench accepts either outcome at the edges where
+the interface allows both.
+
+With ``core_rst_n`` alone the request level is not cleared. For a request
+raised at edge j it rises at edge j + 2, and a core that has left its reset
+captures the request within four ``core_clk`` cycles, counting the crossing's
+maximum delay of one period, or five when the request synchronizer resolves
+late (4.76 ns). For j = 0 that is before edge 3, at which case B clears the
+mark, so the outcome at j = 0 rests on a ``reg_clk`` period longer than five
+``core_clk`` cycles, as at the specified clocks (5 ns). At the other edges the
+outcome is that of release 1.0, except that at j = -1, where both are allowed,
+a late capture can find the mark cleared at edge 2.
 
 Floorplan
 ---------
