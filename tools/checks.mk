@@ -6,6 +6,8 @@ CHECK_VIEWS ?= $(FLOW_BUILD)/views
 RESET_X_NETLIST ?= $(CHECK_VIEWS)/galeforce_pce.v
 SCAN_NETLIST ?= $(CHECK_VIEWS)/galeforce_pce.v
 CHECK_SEED ?= 1
+RESET_X_RTL ?= rtl/files.f
+RESET_X_MODELS ?= tb/models/*.v
 check_clock_gate_model := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 check_netlist_models := tb/models/*.v $(CHECKS_BUILD)/cells/asap7_cells.v
 
@@ -21,7 +23,7 @@ mkdir -p $(dir $(1)); \
 endef
 
 check-reset-x-rtl:
-	$(call reset_x,$(CHECKS_BUILD)/reset_x/rtl.log,-f rtl/files.f tb/models/*.v $(check_clock_gate_model))
+	$(call reset_x,$(CHECKS_BUILD)/reset_x/rtl.log,-f $(RESET_X_RTL) $(RESET_X_MODELS) $(check_clock_gate_model))
 
 check-reset-x-netlist: $(CHECKS_BUILD)/cells/asap7_cells.v
 	$(call reset_x,$(CHECKS_BUILD)/reset_x/netlist.log,$(RESET_X_NETLIST) $(check_netlist_models),-nospecify)
