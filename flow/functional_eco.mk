@@ -98,11 +98,55 @@ $(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).sha
 
 .PHONY: function-eco eco-views
 function-eco: $(ECO_FLOW)/$(ECO_STAGE).odb
-	$(PYTHON) scripts/clock_layers.py $(ECO_FLOW)/$(ECO_STAGE).def
-	$(PYTHON) scripts/m7_reservation.py $(ECO_FLOW)/$(ECO_STAGE).def
 
 # views of release 1.1, by the same rules from the ECO database
 ECO_VIEW_DIR := $(ECO_FLOW)/views
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) VIEW_STAGE=$(ECO_STAGE)
 eco-views: function-eco
 	$(ECO_MAKE) views picture worst-paths
+
+# sign-off of release 1.1
+# The sign-off command on the ECO configuration, then the project's own checks
+# on the ECO layout: those of release 1.0 that read a layout or a netlist, the
+# floorplan and scan check on the final layout with the ECO's chain list, and
+# the abstract and pin order, which must equal release 1.0's.
+ECO_SIGNOFF_CONFIG := signoff/galeforce_pce_eco.toml
+ECO_CHECKS_BUILD := $(ECO_DIR)/checks
+ECO_CHECKS := check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan \
+	check-clock-gating-final check-abstract-drc check-liberty clock-figures
+
+.PHONY: eco-signoff eco-checks check-eco-floorplan check-eco-abstract selftest-eco-abstract
+eco-signoff: eco-views
+	status=0; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D views=$(ECO_VIEW_DIR) -D synth_dir=$(ECO_SYNTH_DIR) \
+		-j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	exit $$status
+
+eco-checks: eco-views check-eco-floorplan check-eco-abstract
+	$(ECO_MAKE) -k CHECKS_BUILD=$(ECO_CHECKS_BUILD) RESET_X_RTL=$(ECO_SRC)/rtl/files.f \
+		RESET_X_MODELS="$(ECO_SRC)/tb/models/*.v" $(ECO_CHECKS)
+
+check-eco-floorplan: function-eco
+	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --pin-order flow/pin_order.cfg \
+		--sized $(ECO_BASE_FLOW)/3_scan_swap.def --chains $(ECO_FLOW)/scan_chains.txt \
+		--known-miss $(FLOORPLAN_KNOWN_MISSES) $(ECO_FLOW)/$(ECO_STAGE).def
+
+eco_abstract_files := $(TOP).lef $(TOP).pins
+define compare_abstract
+status=0; for file in $(eco_abstract_files); do \
+	if cmp -s $(1)/$$file $(2)/$$file; then echo "same as release 1.0: $$file"; \
+	else echo "FAIL: $$file differs from release 1.0"; status=1; fi; \
+	done; exit $$status
+endef
+
+check-eco-abstract: eco-views
+	@$(call compare_abstract,$(ECO_BASE_VIEWS),$(ECO_VIEW_DIR))
+
+# a pin order with one pin moved must fail
+selftest-eco-abstract: eco-views
+	rm -rf $(ECO_DIR)/selftest_abstract && mkdir -p $(ECO_DIR)/selftest_abstract
+	cp $(addprefix $(ECO_VIEW_DIR)/,$(eco_abstract_files)) $(ECO_DIR)/selftest_abstract/
+	sed -i '1s/[0-9]\([0-9]\)$$/9\1/' $(ECO_DIR)/selftest_abstract/$(TOP).pins
+	! ( $(call compare_abstract,$(ECO_BASE_VIEWS),$(ECO_DIR)/selftest_abstract) )
+	@echo "selftest-eco-abstract: the changed pin order fails the comparison"

@@ -81,8 +81,8 @@ reason = "lockup latches stand where a scan chain passes from reg_clk to core_cl
 [frozen]
 start = "$base_views/galeforce_pce.def"
 keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-except = []
-reason = "to be filled from the first run"
+except = ["_114123_", "u_register_port.request_dropped*", "u_register_port.request_history*", "scan_lockup_12", "scan_lockup_13", "scan_lockup_14"]
+reason = "_114123_ is the 1.0 gate that formed the next state of access_stale, left without a load by the patch and removed; the three registers of the request mark, u_register_port.request_dropped and request_history[0] and [1], join the reg_clk tree on the register port's leaf nets, and each heads one of scan chains 12 to 14 behind its own lockup latch, scan_lockup_12 to scan_lockup_14, clocked by reg_clk"
 
 [[goal]]
 figure = "cells_added"
