@@ -105,6 +105,16 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) VIEW_STAGE=$(ECO_
 eco-views: function-eco
 	$(ECO_MAKE) views picture worst-paths
 
+# layout picture with the cells that the ECO added ringed
+ECO_PICTURE := $(ECO_VIEW_DIR)/$(TOP)_eco.png
+$(ECO_PICTURE): $(ECO_VIEW_DIR)/$(TOP).gds $(ECO_VIEW_DIR)/$(TOP).def scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --gds $(ECO_VIEW_DIR)/$(TOP).gds --def $(ECO_VIEW_DIR)/$(TOP).def \
+		--changes $(ECO_FLOW)/$(ECO_STAGE).changes.txt --png $@
+
+.PHONY: eco-picture
+eco-picture: eco-views
+	$(MAKE) --no-print-directory $(ECO_PICTURE)
+
 # sign-off of release 1.1
 # The sign-off command on the ECO configuration, then the project's own checks
 # on the ECO layout: those of release 1.0 that read a layout or a netlist, the
@@ -116,7 +126,7 @@ ECO_CHECKS := check-clock-slew check-clock-layers check-m7 check-vt check-reset-
 	check-clock-gating-final check-abstract-drc check-liberty clock-figures
 
 .PHONY: eco-signoff eco-checks check-eco-floorplan check-eco-abstract selftest-eco-abstract
-eco-signoff: eco-views
+eco-signoff: eco-views eco-picture
 	status=0; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D views=$(ECO_VIEW_DIR) -D synth_dir=$(ECO_SYNTH_DIR) \
 		-j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -150,3 +160,8 @@ selftest-eco-abstract: eco-views
 	sed -i '1s/[0-9]\([0-9]\)$$/9\1/' $(ECO_DIR)/selftest_abstract/$(TOP).pins
 	! ( $(call compare_abstract,$(ECO_BASE_VIEWS),$(ECO_DIR)/selftest_abstract) )
 	@echo "selftest-eco-abstract: the changed pin order fails the comparison"
+
+# hand-off set of release 1.1, by the same rules from the ECO database
+.PHONY: eco-handoff
+eco-handoff: eco-views
+	$(ECO_MAKE) handoff-files
