@@ -44,7 +44,7 @@ diff -ru a/tb/tb_reset_sweep.svh b/tb/tb_reset_sweep.svh
    for (int k = 1; k <= SWEEP_ACK_WINDOW; k++)
      $display("  reg_ack high after edge %0d in %0d offsets, rising at that edge in %0d", k, sweep_ack_count[k],
               sweep_rise_count[k]);
-@@ -313,3 +328,200 @@
+@@ -313,3 +328,216 @@
    sweep_total_offsets += sweep_offsets;
    sweep_total_acks += sweep_rise_count[1] + sweep_rise_count[2];
  endtask
@@ -235,13 +235,29 @@ diff -ru a/tb/tb_reset_sweep.svh b/tb/tb_reset_sweep.svh
 +  enable_result(title);
 +endtask
 +
-+// a host idle until core cycle 4 after the fall, and one raising at edge 1 after the rise
++// a new write with no reset between, once the host has dropped the request
++// that the reset met
++task automatic enable_follow_up(input int kind, input string where);
++  logic [31:0] after;
++  expect_tready_low = 0;
++  register_write(ADDR_CONTROL, 32'h3);
++  register_read(ADDR_CONTROL, after);
++  expect_tready_low = !after[0];
++  if (after != 32'h3)
++    fail($sformatf("%s, %s: a later write of 00000003 reads %h, ENABLE expected set", where, reset_name(kind), after));
++  $display("  %-38s then a later write of 00000003 with no reset between: reads %s", where, $sformatf("%h", after));
++  repeat (2) @(posedge reg_clk);
++endtask
++
++// a host idle until core cycle 4 after the fall, then a later write, and one
++// raising at edge 1 after the rise
 +task automatic enable_directed(input int kind);
 +  string title;
 +  title = $sformatf("%s over a write of 00000003 to CONTROL, directed", reset_name(kind));
 +  $display("sweep: %s", title);
 +  enable_start();
 +  enable_case(kind, 0, 1.8, 0, 4, ENABLE_CLEAR, "raise at core cycle 4 after the fall");
++  enable_follow_up(kind, "raise at core cycle 4 after the fall");
 +  enable_case(kind, 0, 1.8, 1, 0, ENABLE_SET, "raise at edge 1 after the rise");
 +  enable_result(title);
 +endtask
