@@ -80,7 +80,7 @@ $(ECO_CONES): $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) scripts/eco_cones.py
 # the flow's stages do, so that it runs again only when one of them changes.
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_STAGE := 10_function_eco
-eco_stage_inputs := flow/functional_eco.tcl flow/backend.tcl $(FLOW_SDC) $(ROUTER_HOOKS) $(ECO_CONES) \
+eco_stage_inputs := flow/functional_eco.tcl flow/backend.tcl $(FLOW_SDC) $(ROUTER_HOOKS) $(ECO_HOOKS) $(ECO_CONES) \
 	$(ECO_BASE_FLOW)/scan_chains.txt $(ECO_BASE_FLOW)/9_eco.sha
 
 $(ECO_FLOW)/$(ECO_STAGE).sha: $(ECO_BASE_FLOW)/9_eco.odb $(ECO_CONES) FORCE
@@ -92,7 +92,7 @@ $(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).sha
 	$(MAKE) --no-print-directory check-eco-base
 	@rm -f $@
 	FLOW_BUILD=$(ECO_FLOW) ECO_BASE=$(ECO_BASE_FLOW)/9_eco.odb ECO_BASE_CHAINS=$(ECO_BASE_FLOW)/scan_chains.txt \
-		ECO_PATCH=$(ECO_CONES) $(ROUTER) -exit flow/functional_eco.tcl > $(ECO_FLOW)/$(ECO_STAGE).log 2>&1 \
+		ECO_PATCH=$(ECO_CONES) ECO_HOOKS=$(ECO_HOOKS) $(ROUTER) -exit flow/functional_eco.tcl > $(ECO_FLOW)/$(ECO_STAGE).log 2>&1 \
 		|| { tail -n 30 $(ECO_FLOW)/$(ECO_STAGE).log; exit 1; }
 	@grep -E "^(base|patch|gates removed|scan chain|ECO)" $(ECO_FLOW)/$(ECO_STAGE).log
 

@@ -11,8 +11,10 @@ foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
 read_db $::env(ECO_BASE)
-if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
-    source $::env(ROUTER_HOOKS)
+foreach hooks {ROUTER_HOOKS ECO_HOOKS} {
+    if {[info exists ::env($hooks)] && $::env($hooks) ne ""} {
+        source $::env($hooks)
+    }
 }
 read_tree_constraints
 set block [ord::get_db_block]
@@ -364,7 +366,11 @@ for {set round 1} {$round <= 3} {incr round} {
     # lies below every hold slack of the base (8.8 ps at FF), and allows for
     # the few picoseconds by which sign-off can read hold worse.
     if {$hold_slack < 0} {
-        repair_timing -hold -hold_margin 8 -hold_missed_only -skip_size_down -skip_cell_moves
+        if {[info commands repair_missed_hold] ne ""} {
+            repair_missed_hold 8
+        } else {
+            repair_timing -hold -hold_margin 8
+        }
     }
     legalize
     global_route -end_incremental
