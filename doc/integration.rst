@@ -15,9 +15,10 @@ Release 1.1 is the layout of release 1.0 with one functional change, made as
 an ECO on the routed database of 1.0 (see `Register port`_). It has the same
 outline, pins, pin order, LEF abstract and clock tree as 1.0, so a chip built
 around 1.0 takes 1.1 without a change of placement or routing. Its hand-off
-views are written from the ECO database. Its sign-off record is
-``release-1.1``, and its sign-off figures are not yet known, so every layout
-figure here is that of 1.0.
+views are written from the ECO database, and its LEF abstract and pin order
+are byte for byte those of 1.0. Its sign-off record is ``release-1.1``. Every
+layout figure here is that of 1.0 unless 1.1 is named, and the 1.1 figures
+that differ are set beside the 1.0 ones in that record.
 
 Outline
 -------
@@ -206,8 +207,10 @@ because 204 clock gates each root a tree of their own below the gate.
 The 22 macro clock pins belong to the 14 macros and are fed by the
 ``core_clk`` tree. No macro is on ``reg_clk``, whose 90 sinks are 86
 flip-flops and the 4 scan lockup latches. Release 1.1 adds three flip-flops and
-three lockup latches on the ``reg_clk`` tree of 1.0, whose buffers it keeps.
-Their latency and skew are not yet measured. The timing model refers every arc
+three lockup latches on the ``reg_clk`` tree of 1.0, whose buffers it keeps,
+so ``reg_clk`` reaches 96 sinks. On ``release-1.1`` their latency at FF with
+derates is 47.0 to 60.0 ps (skew 13.0 ps) and at SS 71.5 to 94.5 ps (skew
+23.0 ps); the ``core_clk`` figures are those of 1.0. The timing model refers every arc
 to the clock port and already holds this latency. The chip's tree builder
 takes it as the insertion delay behind each copy's clock pin, and the chip's
 timing does not add it again.

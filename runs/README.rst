@@ -29,4 +29,7 @@ Run                            Stage reached                WNS (ps)  TNS (ns)  
 ``signoff-3`` (7388777)        whole ``make signoff``       +46.9     0         +9.1    0         0      23,985 (51%)
 ``release-1.0`` (7388777)      sign-off with release bars   +46.9     0         +9.1    0         0      23,985 (51%)
 ``reset-sweep`` (5210dd3)      bench, mutants, gate level   n/a       n/a       n/a     n/a       n/a    23,985 (51%)
+``eco-try`` (954ca68)          ECO stage, whole sign-off    +46.9     0         +9.7    0         0      23,988 (51%)
+``release-1.1`` (7dc737b)      ``make signoff``, both       +46.9     0         +9.7    0         0      23,988 (51%)
+``release-1.1`` (7dc737b)      1.1 with release bars        +46.9     0         +9.7    0         0      23,988 (51%)
 =============================  ===========================  ========  ========  ======  ========  =====  ===================

@@ -16,3 +16,20 @@ galeforce_pce,setup_slack_ns,0.046857
 galeforce_pce,synth_cells,79437
 galeforce_pce,timed_endpoints,68059
 galeforce_pce,wire_length_um,701254
+galeforce_pce_eco,bench_bytes_per_cycle,32
+galeforce_pce_eco,bench_bytes_per_cycle_catchup,32
+galeforce_pce_eco,bench_bytes_per_cycle_clustered,31.542
+galeforce_pce_eco,bench_latency_cycles,20
+galeforce_pce_eco,cell_area_um2,14923.2
+galeforce_pce_eco,core_area_um2,46865.4
+galeforce_pce_eco,die_area_um2,48794.6
+galeforce_pce_eco,excepted_endpoints,241
+galeforce_pce_eco,exceptions,10
+galeforce_pce_eco,hold_slack_ns,0.00973
+galeforce_pce_eco,max_delays_ns,0.952
+galeforce_pce_eco,period_ns,0.952
+galeforce_pce_eco,power_mw,110.875
+galeforce_pce_eco,setup_slack_ns,0.046856
+galeforce_pce_eco,synth_cells,79450
+galeforce_pce_eco,timed_endpoints,68077
+galeforce_pce_eco,wire_length_um,702613
