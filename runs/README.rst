@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. WNS and TNS are
+Each run that decided something has a record beside this table; ``eco-try``
+and the clean run stopped at commit 2231d3c are described in
+``release-1.1.rst``. WNS and TNS are
 setup figures at the slow corner in the functional mode. Figures before layout
 rest on ideal clocks and estimated wires, and every figure that involves a
 macro path rests on the typical-only SRAM views, so it is an estimate. Layout
