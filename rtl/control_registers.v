@@ -5,6 +5,7 @@ module control_registers #(
     input  wire        rst_n,
 
     input  wire        request_level,
+    input  wire        request_dropped,
     input  wire        request_we,
     input  wire [11:0] request_addr,
     input  wire [31:0] request_wdata,
@@ -145,12 +146,16 @@ module control_registers #(
     end
 
     // request capture from the held register-port fields
+    // The register port's mark that the host dropped its request since the
+    // core reset changes only while reg_req is low or the core reset is seen
+    // on reg_clk, so it is taken here with the held fields. A request is new
+    // only if this core's own test and the mark both find it new.
     always @(posedge clk) begin
         if (state == STATE_IDLE && request_seen && !ack_level) begin
             access_we <= request_we;
             access_addr <= request_addr;
             access_wdata <= request_wdata;
-            access_stale <= ~request_fresh;
+            access_stale <= ~(request_fresh & request_dropped);
         end
     end
 

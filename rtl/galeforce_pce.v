@@ -127,6 +127,7 @@ module galeforce_pce #(
     wire         merger_idle;
 
     wire         request_level;
+    wire         request_dropped;
     wire         request_we;
     wire [11:0]  request_addr;
     wire [31:0]  request_wdata;
@@ -481,6 +482,7 @@ module galeforce_pce #(
         .reg_ack        (reg_ack),
         .reg_rdata      (reg_rdata),
         .request_level  (request_level),
+        .request_dropped (request_dropped),
         .request_we     (request_we),
         .request_addr   (request_addr),
         .request_wdata  (request_wdata),
@@ -494,6 +496,7 @@ module galeforce_pce #(
         .clk              (core_clk),
         .rst_n            (core_reset_n),
         .request_level    (request_level),
+        .request_dropped  (request_dropped),
         .request_we       (request_we),
         .request_addr     (request_addr),
         .request_wdata    (request_wdata),

@@ -11,6 +11,7 @@ module register_port (
     output reg  [31:0] reg_rdata,
 
     output reg         request_level,
+    output reg         request_dropped,
     output reg         request_we,
     output reg  [11:0] request_addr,
     output reg  [31:0] request_wdata,
@@ -23,6 +24,7 @@ module register_port (
     wire ack_seen;
     wire ack_rise;
     reg  request_q;
+    reg  [1:0] request_history;
 
     // core reset as seen on this clock
     reset_synchronizer u_core_reset_seen (
@@ -50,6 +52,27 @@ module register_port (
             request_q <= 1'b0;
         end else begin
             request_q <= reg_req;
+        end
+    end
+
+    // request samples under no reset
+    // They run through a register-port reset, so that they record what the
+    // host drove while this port was held.
+    always @(posedge clk) begin
+        request_history <= {request_history[0], reg_req};
+    end
+
+    // request dropped since the core reset
+    // While the core reset is seen on this clock, the mark follows the last
+    // three samples of reg_req and is set if any of them was low; after the
+    // end of the reset is seen, any low sample sets it until the next core
+    // reset. A request held from well inside a core reset, or across it,
+    // therefore leaves the mark clear, whatever the register-port reset does.
+    always @(posedge clk) begin
+        if (!core_reset_n) begin
+            request_dropped <= ~(reg_req & request_history[0] & request_history[1]);
+        end else if (!reg_req) begin
+            request_dropped <= 1'b1;
         end
     end
 

@@ -412,12 +412,17 @@ task automatic test_reset_both();
   reset_in_traffic(0, 0, 1, input_index + (beat_total - input_index) / 2);
   wait_outputs();
   if (board_restart_due) fail("no output beat after the last core reset");
-  // both resets over every cycle of a write and a read
+  // both resets over every cycle of a write and a read, and of a held CONTROL write
   reset_sweep(SWEEP_BOTH, 1, 1, ADDR_CHARACTERS);
   reset_sweep(SWEEP_BOTH, 1, 0, ADDR_CHARACTERS);
   reset_sweep(SWEEP_BOTH, 0, 1, ADDR_CHARACTERS);
   reset_sweep(SWEEP_BOTH, 0, 0, ADDR_CHARACTERS);
+  reset_sweep(SWEEP_BOTH, 1, 0, ADDR_CONTROL);
   $display("reset sweeps: %0d offsets, %0d acknowledges rising at edge 1 or 2 after the fall", sweep_total_offsets, sweep_total_acks);
+  // CONTROL writes raised around the rise
+  enable_sweep(SWEEP_BOTH, 0);
+  enable_sweep(SWEEP_BOTH, 1);
+  enable_directed(SWEEP_BOTH);
 endtask
 
 task automatic test_reset_reg();
@@ -454,6 +459,9 @@ task automatic test_reset_reg();
   reset_sweep(SWEEP_REG, 0, 1, ADDR_CHARACTERS);
   reset_sweep(SWEEP_REG, 0, 0, ADDR_CHARACTERS);
   $display("reset sweeps: %0d offsets, %0d acknowledges rising at edge 1 or 2 after the fall", sweep_total_offsets, sweep_total_acks);
+  // CONTROL writes raised around the rise
+  enable_sweep(SWEEP_REG, 1);
+  enable_sweep(SWEEP_REG, 0);
 endtask
 
 // core_rst_n over every cycle of a write and a read
@@ -462,11 +470,13 @@ task automatic test_reset_cross();
   reset_sweep(SWEEP_CORE, 1, 0, ADDR_CONTROL);
   reset_sweep(SWEEP_CORE, 0, 0, ADDR_CHARACTERS);
   $display("reset sweeps: %0d offsets, %0d acknowledges rising at edge 1 or 2 after the fall", sweep_total_offsets, sweep_total_acks);
+  // CONTROL writes raised around the rise
+  enable_sweep(SWEEP_CORE, 0);
+  enable_directed(SWEEP_CORE);
 endtask
 
-// both resets with the host holding a CONTROL write across them: a listed miss
-// of release 1.0, run outside the sign-off runs, where the interface asks that
-// ENABLE stay clear and the register port serves the held write as a new one
+// both resets with the host holding a CONTROL write across them, also the last
+// sweep of reset_both; ENABLE stays clear after the resets
 task automatic test_reset_held_enable();
   reset_sweep(SWEEP_BOTH, 1, 0, ADDR_CONTROL);
   $display("reset sweeps: %0d offsets, %0d acknowledges rising at edge 1 or 2 after the fall", sweep_total_offsets, sweep_total_acks);
