@@ -57,6 +57,11 @@ reason = "held while the request level is high, and captured by the core only af
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_register_port.request_dropped"]
+reason = "the mark that the host dropped its request since the core reset changes only while reg_req is low or the core reset is seen on reg_clk, and the core takes it only into access_stale, with the held fields, after the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_control.read_data"]
 reason = "held until the request falls, and captured by the register port only on the rise of the synchronized acknowledge"
 
