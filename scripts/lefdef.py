@@ -331,7 +331,7 @@ def _net(tokens, special):
             net["conns"].append((tokens[index + 1], tokens[index + 2]))
             index = close + 1
         else:
-            index += 1
+            raise FormatError(f"net {tokens[1]}: cannot read '{tokens[index]}' among its connections")
     while index < len(tokens):
         token = tokens[index]
         if token == "+" and index + 1 < len(tokens):
