@@ -99,7 +99,7 @@ expect_failure = $(1) > $(2) 2>&1; status=$$?; grep -E 'FAIL|MISMATCH|[1-9][0-9]
 
 check-selftest: selftest-layout selftest-clock-slew selftest-scan selftest-scan-verilator selftest-reset-x selftest-clock-gating \
 	selftest-floorplan selftest-abstract-drc selftest-liberty selftest-clock-figures \
-	selftest-eco-base selftest-eco-abstract
+	selftest-eco-base selftest-eco-abstract selftest-inserted-cells
 
 selftest-layout:
 	@mkdir -p $(selftest_build)
@@ -193,3 +193,29 @@ selftest-clock-gating: $(clock_gating_small)
 	$(PYTHON) scripts/clock_gate_share.py --clock clk $(clock_gating_small)
 	sed 's/\.CLK(gated)/.CLK(gated_open)/' $(clock_gating_small) > $(selftest_build)/clock_gating_undriven.v
 	@$(call expect_failure,$(PYTHON) scripts/clock_gate_share.py --clock clk $(selftest_build)/clock_gating_undriven.v,$(selftest_build)/clock_gating_undriven.log,flip-flop clock undriven)
+
+# flow-inserted cells
+# counts by kind on a final layout: hold cells by their loads, slew buffers and
+# rebuffers by their root driver, and the scan_en tree
+INSERTED_DEF ?= $(FLOW_BUILD)/9_eco.def
+inserted_cells = $(PYTHON) scripts/inserted_cells.py $(addprefix --lef ,$(CELL_LEFS))
+inserted_small := tests/cases/inserted_small.def
+
+.PHONY: inserted-cells selftest-inserted-cells
+
+inserted-cells:
+	@mkdir -p $(CHECKS_BUILD)
+	$(inserted_cells) $(INSERTED_DEF) --csv $(CHECKS_BUILD)/inserted_cells.csv > $(CHECKS_BUILD)/inserted_cells.txt; \
+		status=$$?; cat $(CHECKS_BUILD)/inserted_cells.txt; exit $$status
+
+# the small case must give one hold cell with both kinds of load, and a copy with
+# a cell of unknown name or a slew buffer on an undriven net must fail
+selftest-inserted-cells:
+	@mkdir -p $(selftest_build)
+	$(inserted_cells) $(inserted_small) > $(selftest_build)/inserted_small.log
+	grep '^hold, shift and functional loads  *1$$' $(selftest_build)/inserted_small.log
+	sed '/^COMPONENTS/a\    - mystery_cell_1 BUFx2_ASAP7_75t_R + PLACED ( 4320 1080 ) N ;' $(inserted_small) \
+		> $(selftest_build)/mystery_cell.def
+	@$(call expect_failure,$(inserted_cells) $(selftest_build)/mystery_cell.def,$(selftest_build)/mystery_cell.log,cell of unknown name)
+	sed 's/( _13_ Y ) //' $(inserted_small) > $(selftest_build)/undriven_slew.def
+	@$(call expect_failure,$(inserted_cells) $(selftest_build)/undriven_slew.def,$(selftest_build)/undriven_slew.log,slew buffer on an undriven net)
