@@ -53,7 +53,7 @@ FLOORPLAN_KNOWN_MISSES := "utilization=outline fixed at RTL freeze (47.85%), the
 
 check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --pin-order flow/pin_order.cfg \
-		--sized $(FLOW_BUILD)/3_scan_swap.def --chains $(FLOW_BUILD)/scan_chains.txt \
+		--sized $(FLOW_BUILD)/3_scan_swap.def --chains $(FLOW_BUILD)/scan_chains_placed.txt \
 		--known-miss $(FLOORPLAN_KNOWN_MISSES) $(FLOW_BUILD)/6_detail_place.def
 
 place-picture: $(FLOW_BUILD)/6_detail_place.odb

@@ -8,7 +8,7 @@ ROUTER_HOOKS ?=
 export ROUTE_SLACK_FLOOR ROUTER_HOOKS
 
 backend_inputs := flow/backend.tcl $(FLOW_SDC) $(ROUTER_HOOKS)
-cts_inputs := flow/cts.tcl flow/trunk_access.tcl $(backend_inputs)
+cts_inputs := flow/cts.tcl flow/scan_order.tcl flow/trunk_access.tcl $(backend_inputs)
 route_inputs := flow/route.tcl flow/trunk_access.tcl $(backend_inputs)
 eco_inputs := flow/eco.tcl flow/trunk_access.tcl $(backend_inputs)
 

@@ -260,6 +260,18 @@ estimate_parasitics -placement
 report_clock_tree
 report_corner_timing
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# long hops of the new order
+# Hops between subtrees far up the tree can span the die, so their slews are
+# mended ahead of the timing repair, which would otherwise rebuffer the
+# functional paths behind them.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_corner_timing
+
 # repair at both corners
 set hold_margin 10
 repair_timing -setup

@@ -173,7 +173,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
 # order inside a chain: up the west half and down the east half, so that both
 # ends lie near the south edge; registers of reg_clk go first
-set report [open [stage_path scan_chains txt] w]
+set report [open [stage_path scan_chains_placed txt] w]
 set lockups 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set taken [lindex $chains $chain]
