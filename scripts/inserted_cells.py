@@ -14,7 +14,7 @@ import vt_mix
 # component names, in the order they are tried
 KINDS = (
     ("hold", r"hold\d+"),
-    ("slew", r"load_slew\d+"),
+    ("slew", r"(load_slew|max_cap)\d+"),
     ("rebuffer", r"rebuffer\d+"),
     ("clock", r"clkbuf_\S+|clock_leaf\d*|macro_clock\d*|(core_clk|reg_clk)_root\d*"),
     ("input", r"input\d+"),
