@@ -14,6 +14,46 @@ buffer_ports -inputs -outputs
 # its tree out of the slew repair, so the hold is lifted for the repairs
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# scan flip-flops sized for their loads
+# Synthesis maps nearly every register at the smallest drive, and the repair
+# never resizes a register, so it buffers a slow output where a larger scan
+# cell would do. Each flip-flop whose output net is slow takes the smallest
+# size that meets the aim, or the largest.
+set block [ord::get_db_block]
+set time_scale [expr {[sta::unit_scale time] / 1e-12}]
+set flop_slew_aim 110.0
+proc output_slew {net} {
+    global time_scale
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [string map {[ \\[ ] \\]} [$net getName]]]] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew]} {
+            set worst [expr {max($worst, $slew * $time_scale)}]
+        }
+    }
+    return $worst
+}
+set sized 0
+foreach inst [$block getInsts] {
+    set index [lsearch -exact $flop_sizes [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $flop_sizes] - 1} {
+        continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL" || [output_slew $net] <= $flop_slew_aim} {
+        continue
+    }
+    foreach size [lrange $flop_sizes [expr {$index + 1}] end] {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        if {[output_slew $net] <= $flop_slew_aim} {
+            break
+        }
+    }
+    incr sized
+}
+puts "scan flip-flops sized up for their loads: $sized"
+
 repair_design
 connect_supplies
 

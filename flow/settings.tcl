@@ -136,6 +136,7 @@ set scan_flop_map {
 }
 set scan_masters {^SDF[HL]x[1-4]_ASAP7_75t_(R|L|SL)$}
 set lockup_master DLLx1_ASAP7_75t_R
+set flop_sizes {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
 set first_stage_pattern {(^|[./])stage1_reg}
 set scan_clock_ports {core_clk reg_clk}
 
