@@ -7,6 +7,7 @@ set leaf_buffer BUFx4_ASAP7_75t_L
 set buffer_ladder [concat $tree_buffers BUFx24_ASAP7_75t_L]
 set tree_slew_aim 50.0
 set clock_slew_limit 60.0
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set tree_cell_pattern {^(BUF|INV|HB|CKINV|ICG)}
 
 # routing

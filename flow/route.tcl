@@ -78,8 +78,11 @@ if {[info commands balance_clock_tree] ne ""} {
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+# no new buffers for setup here either, as after the tree
+repair_timing -setup -skip_buffering
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 # cells that the repairs grew or added go onto track crossings before the
 # band check, which would otherwise meet a fixed cell grown into a band
 source [file join [file dirname [info script]] trunk_access.tcl]
