@@ -11,14 +11,20 @@ buffer_ports -inputs -outputs
 
 # limits
 # scan_en is held by case analysis in the functional constraints, which leaves
-# its tree out of the slew repair, so the hold is lifted for the repairs
+# nets of constant value out of the slew repair, so the hold is lifted for the
+# repairs. The scan enable tree is built here on the global places, sized to
+# its own aim and kept out of them.
 unset_case_analysis [get_ports scan_en]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 estimate_parasitics -placement
 repair_design
 connect_supplies
 
 detailed_placement
 improve_placement
+
+# scan enable tree on legal places
+size_scan_enable_tree
 
 # setup repair on legal places
 # repair ahead of legalizing lost over 100 ps to cells moved off the adder
@@ -34,7 +40,12 @@ connect_supplies
 detailed_placement
 check_placement -verbose
 
+# The estimate leaves nets of constant value without wires, so the tree is
+# measured with the hold lifted.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+report_scan_enable_tree
+set_case_analysis 0 [get_ports scan_en]
 report_design_area
 report_worst_slack -max
 report_tns
