@@ -256,6 +256,53 @@ source [file join [file dirname [info script]] trunk_access.tcl]
 estimate_parasitics -placement
 size_clock_drivers
 place_trunk_access
+
+# scan enable of moved clock gates
+# This stage moves some clock gates up to 90 um from where the scan enable
+# tree was built around them, so each gate's SE joins the nearest leaf. The
+# leaf nets are held from the repairs, and the hold is dropped around each
+# move.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match scan_enable_leaf_* [$inst getName]]} {
+        lappend leaves [$inst findITerm Y]
+    }
+}
+set rehung 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set enable [$inst findITerm SE]
+    set current [$enable getNet]
+    if {![string match scan_enable_leaf_* [$current getName]]} {
+        continue
+    }
+    lassign [$enable getAvgXY] found x y
+    set nearest $current
+    set best inf
+    foreach leaf $leaves {
+        lassign [$leaf getAvgXY] found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest [$leaf getNet]
+        }
+    }
+    if {$nearest ne $current} {
+        foreach net [list $current $nearest] {
+            $net setDoNotTouch 0
+        }
+        $enable disconnect
+        $enable connect $nearest
+        foreach net [list $current $nearest] {
+            $net setDoNotTouch 1
+        }
+        incr rehung
+    }
+}
+puts "clock gates whose SE joined a nearer scan enable leaf: $rehung"
+
 estimate_parasitics -placement
 report_clock_tree
 report_corner_timing
