@@ -296,6 +296,40 @@ proc report_clock_tree {} {
     }
 }
 
+# cells on scan_en from its port and the worst slew at the pins they drive,
+# with the case analysis lifted, which also counts the tree's limit misses
+proc report_scan_enable {} {
+    set block [ord::get_db_block]
+    set scale [expr {[sta::unit_scale time] / 1e-12}]
+    unset_case_analysis [get_ports scan_en]
+    set pending [list [[$block findBTerm scan_en] getNet]]
+    set cells 0
+    set worst 0.0
+    set worst_pin ""
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                incr cells
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+            set slew [expr {[get_property [sta_pin $iterm] slew_max] * $scale}]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name [sta_pin $iterm]]
+            }
+        }
+    }
+    puts [format "scan_en: %d cells from the port, worst slew %.1f ps at %s" $cells $worst $worst_pin]
+    puts [format "with scan_en free: %d slew and %d load misses" \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 proc report_corner_timing {} {
     foreach corner {slow fast} {
         foreach side {max min} {

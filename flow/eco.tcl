@@ -24,6 +24,7 @@ set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_
 set markers [router_markers [stage_path 8_route drc.rpt]]
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d slew or load misses, %d router markers" \
     $setup_slack $hold_slack $limit_misses $markers]
+report_scan_enable
 
 # Markers on their own do not start a round, since a second detailed route
 # over the same fixed shapes clears none of them.
