@@ -11,27 +11,28 @@ figures are the flow's own, at SS for setup and at FF for hold, until the
 sign-off command's figures are given. Area is the design area that the flow
 reports, with its utilization of the core.
 
-=============================  ===========================  ========  ========  ======  ========  =====  ===================
-Run                            Stage reached                WNS (ps)  TNS (ns)  Hold    Overflow  DRC    Area (um2)
-=============================  ===========================  ========  ========  ======  ========  =====  ===================
-``synth-lanes``, LANES = 2     synthesis, unrepaired        -321      -55.1     n/a     n/a       n/a    20,852 (cells 12,176)
-``synth-lanes``, LANES = 1     synthesis, unrepaired        -331      -21.9     n/a     n/a       n/a    16,971 (cells 9,808)
-``place-first`` (8d22ff3)      detailed placement           +38.3     0         n/a     0 (GR)    n/a    24,320 (50.0%)
-``route-first`` (8d22ff3)      detailed route               +17.7     0         +8.6    0         1,714  26,149 (54%)
-``route-first`` (38b0881)      detailed route               +17.0     0         +6.5    0         23     24,841 (51%)
-``gds-lvs`` (38b0881)          sign-off, LVS stopped        n/a       n/a       n/a     0         23     24,841 (51%)
-``route-frozen`` (5b5cbe3)     detailed route, views, GDS   +34.6     0         +7.1    0         0      24,720 (52.7%)
-``signoff-1`` (a609810)        whole sign-off               n/a       n/a       -107    0         0      24,720 (52.7%)
-``route-ports`` (c12d8ac)      whole sign-off               +26.0     0         +9.4    0         1,995  24,769 (52.9%)
-``route-grid`` (32c6f85)       sign-off drc, ir and timing  +37.0     0         +5.4    0         0      24,818 (53%)
-``route-fifo-grid`` (36c360b)  sign-off ir                  n/a       n/a       n/a     0         n/a    n/a
-``route-gates`` (ad43dfd)      detailed route, views, GDS   +14.0     0         +6.0    0         n/a    n/a
-``route-trunk`` (88e050d)      detailed route, views, GDS   +33.9     0         +8.8    0         n/a    23,985 (51%)
-``signoff-3a`` (f7d7793)       ``make signoff``, stopped    n/a       n/a       -40.3   0         n/a    23,985 (51%)
-``signoff-3`` (7388777)        whole ``make signoff``       +46.9     0         +9.1    0         0      23,985 (51%)
-``release-1.0`` (7388777)      sign-off with release bars   +46.9     0         +9.1    0         0      23,985 (51%)
-``reset-sweep`` (5210dd3)      bench, mutants, gate level   n/a       n/a       n/a     n/a       n/a    23,985 (51%)
-``eco-try`` (954ca68)          ECO stage, whole sign-off    +46.9     0         +9.7    0         0      23,988 (51%)
-``release-1.1`` (7dc737b)      ``make signoff``, both       +46.9     0         +9.7    0         0      23,988 (51%)
-``release-1.1`` (7dc737b)      1.1 with release bars        +46.9     0         +9.7    0         0      23,988 (51%)
-=============================  ===========================  ========  ========  ======  ========  =====  ===================
+==============================  ===========================  ========  ========  ======  ========  =====  ===================
+Run                             Stage reached                WNS (ps)  TNS (ns)  Hold    Overflow  DRC    Area (um2)
+==============================  ===========================  ========  ========  ======  ========  =====  ===================
+``synth-lanes``, LANES = 2      synthesis, unrepaired        -321      -55.1     n/a     n/a       n/a    20,852 (cells 12,176)
+``synth-lanes``, LANES = 1      synthesis, unrepaired        -331      -21.9     n/a     n/a       n/a    16,971 (cells 9,808)
+``place-first`` (8d22ff3)       detailed placement           +38.3     0         n/a     0 (GR)    n/a    24,320 (50.0%)
+``route-first`` (8d22ff3)       detailed route               +17.7     0         +8.6    0         1,714  26,149 (54%)
+``route-first`` (38b0881)       detailed route               +17.0     0         +6.5    0         23     24,841 (51%)
+``gds-lvs`` (38b0881)           sign-off, LVS stopped        n/a       n/a       n/a     0         23     24,841 (51%)
+``route-frozen`` (5b5cbe3)      detailed route, views, GDS   +34.6     0         +7.1    0         0      24,720 (52.7%)
+``signoff-1`` (a609810)         whole sign-off               n/a       n/a       -107    0         0      24,720 (52.7%)
+``route-ports`` (c12d8ac)       whole sign-off               +26.0     0         +9.4    0         1,995  24,769 (52.9%)
+``route-grid`` (32c6f85)        sign-off drc, ir and timing  +37.0     0         +5.4    0         0      24,818 (53%)
+``route-fifo-grid`` (36c360b)   sign-off ir                  n/a       n/a       n/a     0         n/a    n/a
+``route-gates`` (ad43dfd)       detailed route, views, GDS   +14.0     0         +6.0    0         n/a    n/a
+``route-trunk`` (88e050d)       detailed route, views, GDS   +33.9     0         +8.8    0         n/a    23,985 (51%)
+``signoff-3a`` (f7d7793)        ``make signoff``, stopped    n/a       n/a       -40.3   0         n/a    23,985 (51%)
+``signoff-3`` (7388777)         whole ``make signoff``       +46.9     0         +9.1    0         0      23,985 (51%)
+``release-1.0`` (7388777)       sign-off with release bars   +46.9     0         +9.1    0         0      23,985 (51%)
+``reset-sweep`` (5210dd3)       bench, mutants, gate level   n/a       n/a       n/a     n/a       n/a    23,985 (51%)
+``eco-try`` (954ca68)           ECO stage, whole sign-off    +46.9     0         +9.7    0         0      23,988 (51%)
+``release-1.1`` (7dc737b)       ``make signoff``, both       +46.9     0         +9.7    0         0      23,988 (51%)
+``release-1.1`` (7dc737b)       1.1 with release bars        +46.9     0         +9.7    0         0      23,988 (51%)
+``scan-enable-tree`` (e7f2f3b)  detailed route, ECO stage    +16.8     0         +8.1    0         0      23,971 (51%)
+==============================  ===========================  ========  ========  ======  ========  =====  ===================
