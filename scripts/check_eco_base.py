@@ -39,6 +39,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--record", help="release record that lists the hand-off checksums")
     parser.add_argument("--require", nargs="+", default=[], help="files that must be compared")
+    parser.add_argument("--only", action="store_true", help="compare the required files and no others")
     parser.add_argument("--views", dest="directory", help="folder of the rebuilt views")
     parser.add_argument("--content", help="print the dated-free checksum of this GDS and stop")
     args = parser.parse_args()
@@ -65,6 +66,8 @@ def main():
     failed = 0
     compared = 0
     for name, expected in sorted(listed.items()):
+        if args.only and name not in args.require:
+            continue
         path = os.path.join(args.directory, name)
         if not os.path.exists(path):
             if name in args.require:

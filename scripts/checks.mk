@@ -15,10 +15,11 @@ CHECK_CORNERS ?= SS FF TT
 CHECK_MODES ?= func shift
 
 .PHONY: checks check-held-enable check-clock-gating-final check-clock-slew check-clock-layers check-m7 check-vt check-scan-verilator check-selftest \
-	selftest-layout selftest-clock-slew selftest-scan-verilator selftest-abstract selftest-floorplan
+	selftest-layout selftest-clock-slew selftest-scan-verilator selftest-abstract selftest-floorplan \
+	check-abstract-1.0 selftest-abstract-1.0
 
 checks: check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan check-clock-gating-final \
-	check-abstract-drc check-liberty clock-figures check-held-enable
+	check-abstract-drc check-abstract-1.0 check-liberty clock-figures check-held-enable
 
 # both resets across a held CONTROL write, a listed miss of release 1.0 that stays
 # out of the sign-off runs; it fails until the defect is fixed
@@ -42,6 +43,34 @@ LAYOUT_LEF ?= $(CHECK_VIEWS)/galeforce_pce.lef
 
 check-m7:
 	$(PYTHON) scripts/m7_reservation.py $(LAYOUT_DEF) --abstract $(LAYOUT_LEF)
+
+# abstract and pin order against release 1.0
+# Later releases keep the outline and pins of 1.0, so their LEF and pin order
+# must be byte for byte those of the 1.0 hand-off, whose checksums the record lists.
+ABSTRACT_RECORD ?= runs/release-1.0.rst
+abstract_files := galeforce_pce.lef galeforce_pce.pins
+abstract_compare = $(PYTHON) scripts/check_eco_base.py --record $(ABSTRACT_RECORD) --require $(abstract_files) \
+	--only --views $(1)
+
+check-abstract-1.0:
+	$(call abstract_compare,$(CHECK_VIEWS))
+
+# copies with one pin moved by a track, or one band closed in the abstract, must fail
+abstract_selftest = $(selftest_build)/abstract_1.0
+
+selftest-abstract-1.0:
+	rm -rf $(abstract_selftest)
+	mkdir -p $(abstract_selftest)/pin_moved $(abstract_selftest)/band_closed
+	cp $(CHECK_VIEWS)/galeforce_pce.lef $(abstract_selftest)/pin_moved/
+	awk 'NR == 1 { sub(/[0-9.]+$$/, sprintf("%.3f", $$NF + 0.048)) } { print }' $(CHECK_VIEWS)/galeforce_pce.pins \
+		> $(abstract_selftest)/pin_moved/galeforce_pce.pins
+	cp $(CHECK_VIEWS)/galeforce_pce.pins $(abstract_selftest)/band_closed/
+	awk '{ print } /^    LAYER M7 ;/ { print "     RECT  4.0320 0.0000 8.1600 180.3600 ;" }' $(CHECK_VIEWS)/galeforce_pce.lef \
+		> $(abstract_selftest)/band_closed/galeforce_pce.lef
+	@! cmp -s $(CHECK_VIEWS)/galeforce_pce.pins $(abstract_selftest)/pin_moved/galeforce_pce.pins || { echo "selftest: no pin was moved"; exit 1; }
+	@! cmp -s $(CHECK_VIEWS)/galeforce_pce.lef $(abstract_selftest)/band_closed/galeforce_pce.lef || { echo "selftest: no band was closed"; exit 1; }
+	@$(call expect_failure,$(call abstract_compare,$(abstract_selftest)/pin_moved),$(abstract_selftest)/pin_moved.log,pin moved by one track)
+	@$(call expect_failure,$(call abstract_compare,$(abstract_selftest)/band_closed),$(abstract_selftest)/band_closed.log,band closed in the abstract)
 
 # the hand-off abstract with one reserved band closed must fail
 selftest-abstract:
@@ -98,7 +127,7 @@ expect_failure = $(1) > $(2) 2>&1; status=$$?; grep -E 'FAIL|MISMATCH|[1-9][0-9]
 	echo "selftest: $(3) fails as it should"
 
 check-selftest: selftest-layout selftest-clock-slew selftest-scan selftest-scan-verilator selftest-reset-x selftest-clock-gating \
-	selftest-floorplan selftest-abstract-drc selftest-liberty selftest-clock-figures \
+	selftest-floorplan selftest-abstract-drc selftest-abstract-1.0 selftest-liberty selftest-clock-figures \
 	selftest-eco-base selftest-eco-abstract
 
 selftest-layout:
