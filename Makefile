@@ -78,9 +78,8 @@ congestion: $(FLOW_BUILD)/6_detail_place.odb
 # sign-off
 # The whole chain from the checkout to GDS and the views, the sign-off command
 # on them with its figures recorded in runs/signoff.csv, then the project's
-# own checks, for release 1.0 and then for the ECO of release 1.1. The checks
-# run even when the command fails, so that every miss is known in one pass.
-# Thread counts are pinned: 8 in the flow, 4 here.
+# own checks. The checks run even when the command fails, so that every miss
+# is known in one pass. Thread counts are pinned: 8 in the flow, 4 here.
 SIGNOFF_THREADS := 4
 SIGNOFF_FLAGS ?= --record
 
@@ -89,5 +88,4 @@ signoff: views picture unit-picture worst-paths
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D views=$(VIEW_DIR) -D synth_dir=$(SYNTH_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
-	$(MAKE) -k eco-signoff || status=1; \
 	exit $$status

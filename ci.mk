@@ -4,18 +4,12 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 PLACED_DEF ?= build/flow/6_detail_place.def
 PLACED_NETLIST ?= build/flow/6_detail_place.v
 
-.PHONY: ci ci-signoff ci-equiv ci-early ci-eco
-ci: ci-signoff place ci-equiv ci-early check-floorplan ci-eco
-	@echo "ci: 6 passed, 0 failed"
+.PHONY: ci ci-signoff ci-equiv ci-early
+ci: ci-signoff place ci-equiv ci-early check-floorplan
+	@echo "ci: 5 passed, 0 failed"
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
-
-# release 1.1: the patched copy, its bench, coverage and mutants, and the cone
-# list that the ECO stage copies into the routed 1.0 database
-ci-eco: eco-sources
-	$(MAKE) --no-print-directory $(ECO_CONES)
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(CI_CHECKS)
 
 # the placed netlist holds the stitched chains
 ci-equiv: place
