@@ -1,12 +1,20 @@
-# Release 1.1: functional ECO on the routed database of release 1.0
-# The RTL and testbench of release 1.0 stay as they are. The patches in eco/
-# are applied to copies under $(ECO_DIR), which are synthesized into a folder
-# of their own, so that the base build is never touched.
+# functional ECO on the routed database of a release
+# Off unless ECO_PATCH_DIR names a folder with rtl.patch, and tb.patch where the
+# bench changes, written against rtl/ and tb/ as they built the base. The patches
+# are applied to copies under $(ECO_DIR), which are synthesized into a folder of
+# their own, so that the base build is never touched.
+ifneq ($(ECO_PATCH_DIR),)
+
+ifeq ($(ECO_BASE_RECORD),)
+$(error ECO_BASE_RECORD must name the run record of the base release, whose hand-off checksums the base must match)
+endif
+
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_PATCHES := $(ECO_PATCH_DIR)/rtl.patch $(wildcard $(ECO_PATCH_DIR)/tb.patch)
+ECO_SIGNOFF_CONFIG ?= signoff/$(TOP)_eco.toml
 
 .PHONY: eco-sources eco-synth
 
@@ -31,7 +39,7 @@ $(ECO_SRC)/stamp: $(ECO_PATCHES) $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv tb/
 
 eco-sources: $(ECO_SRC)/stamp
 
-# synthesis of the patched copy, with the script and settings of release 1.0
+# synthesis of the patched copy, with the script and settings of the base
 # (the inner make builds the same file by the synthesis rule)
 ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
 $(ECO_SYNTH_NETLIST): $(ECO_SRC)/stamp tools/synth.tcl constraints/func.sdc
@@ -41,27 +49,25 @@ endif
 eco-synth: $(ECO_SYNTH_NETLIST)
 
 # base check
-# The ECO starts from the 1.0 database as this checkout builds it, and its
-# views must equal those handed off with release 1.0.
+# The ECO starts from the base database as this checkout builds it, and its
+# views must equal those handed off with the base release.
 ECO_BASE_FLOW := build/flow
+ECO_BASE_STAGE ?= $(VIEW_STAGE)
+ECO_BASE_CHAINS ?= $(ECO_BASE_FLOW)/scan_chains.txt
 ECO_BASE_VIEWS := $(ECO_BASE_FLOW)/views
-ECO_BASE_RECORD := runs/release-1.0.rst
-ECO_BASE_FILES := $(TOP).v $(TOP).gds $(TOP).lef $(TOP).pins $(TOP)_SS.lib $(TOP)_FF.lib $(TOP)_SS.spef $(TOP)_FF.spef
+eco_base_check = $(PYTHON) scripts/check_eco_base.py --record $(ECO_BASE_RECORD) --require $(TOP).v $(TOP).gds --views $(1)
 
 .PHONY: check-eco-base selftest-eco-base
 check-eco-base: views
 	@mkdir -p $(ECO_DIR)
-	$(PYTHON) scripts/check_eco_base.py --record $(ECO_BASE_RECORD) --require $(TOP).v $(TOP).gds \
-		--views $(ECO_BASE_VIEWS) > $(ECO_DIR)/base_check.txt; status=$$?; cat $(ECO_DIR)/base_check.txt; exit $$status
+	$(call eco_base_check,$(ECO_BASE_VIEWS)) > $(ECO_DIR)/base_check.txt; status=$$?; cat $(ECO_DIR)/base_check.txt; exit $$status
 
 # a copy of the views with one byte of the netlist changed must fail
 selftest-eco-base: views
 	rm -rf $(ECO_DIR)/selftest_base && mkdir -p $(ECO_DIR)/selftest_base
 	cp $(addprefix $(ECO_BASE_VIEWS)/,$(TOP).v $(TOP).gds) $(ECO_DIR)/selftest_base/
 	printf '\n' >> $(ECO_DIR)/selftest_base/$(TOP).v
-	! $(PYTHON) scripts/check_eco_base.py --record $(ECO_BASE_RECORD) --require $(TOP).v $(TOP).gds \
-		--views $(ECO_DIR)/selftest_base
-	@echo "selftest-eco-base: the changed netlist fails the base check"
+	@$(call expect_failure,$(call eco_base_check,$(ECO_DIR)/selftest_base),$(ECO_DIR)/selftest_base.log,netlist changed by one byte)
 
 # cones
 # Registers whose next state the patch changes, and the patched netlist's
@@ -75,15 +81,18 @@ $(ECO_CONES): $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) scripts/eco_cones.py
 	@sed -n '1,/^cone cells/p' $(ECO_DIR)/cones.log
 	mv $@.new $@
 
+.PHONY: eco-cones
+eco-cones: $(ECO_CONES)
+
 # ECO stage on the routed base
 # Its stamp hashes the scripts, the cone list and the base's own stamp, as
 # the flow's stages do, so that it runs again only when one of them changes.
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_STAGE := 10_function_eco
 eco_stage_inputs := flow/functional_eco.tcl flow/backend.tcl $(FLOW_SDC) $(ROUTER_HOOKS) $(ECO_HOOKS) $(ECO_CONES) \
-	$(ECO_BASE_FLOW)/scan_chains.txt $(ECO_BASE_FLOW)/9_eco.sha
+	$(ECO_BASE_CHAINS) $(ECO_BASE_FLOW)/$(ECO_BASE_STAGE).sha
 
-$(ECO_FLOW)/$(ECO_STAGE).sha: $(ECO_BASE_FLOW)/9_eco.odb $(ECO_CONES) FORCE
+$(ECO_FLOW)/$(ECO_STAGE).sha: $(ECO_BASE_FLOW)/$(ECO_BASE_STAGE).odb $(ECO_CONES) FORCE
 	@mkdir -p $(ECO_FLOW)
 	@cat $(FLOW_SETTINGS) $(eco_stage_inputs) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -91,7 +100,7 @@ $(ECO_FLOW)/$(ECO_STAGE).sha: $(ECO_BASE_FLOW)/9_eco.odb $(ECO_CONES) FORCE
 $(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).sha
 	$(MAKE) --no-print-directory check-eco-base
 	@rm -f $@
-	FLOW_BUILD=$(ECO_FLOW) ECO_BASE=$(ECO_BASE_FLOW)/9_eco.odb ECO_BASE_CHAINS=$(ECO_BASE_FLOW)/scan_chains.txt \
+	FLOW_BUILD=$(ECO_FLOW) ECO_BASE=$(ECO_BASE_FLOW)/$(ECO_BASE_STAGE).odb ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) \
 		ECO_PATCH=$(ECO_CONES) ECO_HOOKS=$(ECO_HOOKS) $(ROUTER) -exit flow/functional_eco.tcl > $(ECO_FLOW)/$(ECO_STAGE).log 2>&1 \
 		|| { tail -n 30 $(ECO_FLOW)/$(ECO_STAGE).log; exit 1; }
 	@grep -E "^(base|patch|gates removed|scan chain|ECO)" $(ECO_FLOW)/$(ECO_STAGE).log
@@ -99,9 +108,10 @@ $(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).sha
 .PHONY: function-eco eco-views
 function-eco: $(ECO_FLOW)/$(ECO_STAGE).odb
 
-# views of release 1.1, by the same rules from the ECO database
+# views of the ECO, by the same rules from the ECO database
+# The inner make gets the base stage by name, because it sets VIEW_STAGE to the ECO's.
 ECO_VIEW_DIR := $(ECO_FLOW)/views
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) VIEW_STAGE=$(ECO_STAGE)
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) VIEW_STAGE=$(ECO_STAGE) ECO_BASE_STAGE=$(ECO_BASE_STAGE)
 eco-views: function-eco
 	$(ECO_MAKE) views picture worst-paths
 
@@ -115,17 +125,16 @@ $(ECO_PICTURE): $(ECO_VIEW_DIR)/$(TOP).gds $(ECO_VIEW_DIR)/$(TOP).def scripts/ec
 eco-picture: eco-views
 	$(MAKE) --no-print-directory $(ECO_PICTURE)
 
-# sign-off of release 1.1
-# The sign-off command on the ECO configuration, then the project's own checks
-# on the ECO layout: those of release 1.0 that read a layout or a netlist, the
+# sign-off of the ECO
+# The sign-off command on the ECO's configuration, then the project's own
+# checks on the ECO layout: those that read a layout or a netlist, the
 # floorplan and scan check on the final layout with the ECO's chain list, and
-# the abstract and pin order, which must equal release 1.0's.
-ECO_SIGNOFF_CONFIG := signoff/galeforce_pce_eco.toml
+# the abstract and pin order, which must equal the base's.
 ECO_CHECKS_BUILD := $(ECO_DIR)/checks
 ECO_CHECKS := check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan \
 	check-clock-gating-final check-abstract-drc check-liberty clock-figures
 
-.PHONY: eco-signoff eco-checks check-eco-floorplan check-eco-abstract selftest-eco-abstract
+.PHONY: eco-signoff eco-checks eco-selftest check-eco-floorplan check-eco-abstract selftest-eco-abstract
 eco-signoff: eco-views eco-picture
 	status=0; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D views=$(ECO_VIEW_DIR) -D synth_dir=$(ECO_SYNTH_DIR) \
@@ -145,8 +154,8 @@ check-eco-floorplan: function-eco
 eco_abstract_files := $(TOP).lef $(TOP).pins
 define compare_abstract
 status=0; for file in $(eco_abstract_files); do \
-	if cmp -s $(1)/$$file $(2)/$$file; then echo "same as release 1.0: $$file"; \
-	else echo "FAIL: $$file differs from release 1.0"; status=1; fi; \
+	if cmp -s $(1)/$$file $(2)/$$file; then echo "same as the base: $$file"; \
+	else echo "FAIL: $$file differs from the base"; status=1; fi; \
 	done; exit $$status
 endef
 
@@ -157,11 +166,15 @@ check-eco-abstract: eco-views
 selftest-eco-abstract: eco-views
 	rm -rf $(ECO_DIR)/selftest_abstract && mkdir -p $(ECO_DIR)/selftest_abstract
 	cp $(addprefix $(ECO_VIEW_DIR)/,$(eco_abstract_files)) $(ECO_DIR)/selftest_abstract/
-	sed -i '1s/[0-9]\([0-9]\)$$/9\1/' $(ECO_DIR)/selftest_abstract/$(TOP).pins
-	! ( $(call compare_abstract,$(ECO_BASE_VIEWS),$(ECO_DIR)/selftest_abstract) )
-	@echo "selftest-eco-abstract: the changed pin order fails the comparison"
+	awk 'NR == 1 { sub(/[0-9.]+$$/, sprintf("%.3f", $$NF + 0.048)) } { print }' $(ECO_VIEW_DIR)/$(TOP).pins \
+		> $(ECO_DIR)/selftest_abstract/$(TOP).pins
+	@$(call expect_failure,($(call compare_abstract,$(ECO_BASE_VIEWS),$(ECO_DIR)/selftest_abstract)),$(ECO_DIR)/selftest_abstract.log,pin moved by one track)
 
-# hand-off set of release 1.1, by the same rules from the ECO database
+eco-selftest: selftest-eco-base selftest-eco-abstract
+
+# hand-off set of the ECO, by the same rules from the ECO database
 .PHONY: eco-handoff
 eco-handoff: eco-views
 	$(ECO_MAKE) handoff-files
+
+endif

@@ -127,8 +127,7 @@ expect_failure = $(1) > $(2) 2>&1; status=$$?; grep -E 'FAIL|MISMATCH|[1-9][0-9]
 	echo "selftest: $(3) fails as it should"
 
 check-selftest: selftest-layout selftest-clock-slew selftest-scan selftest-scan-verilator selftest-reset-x selftest-clock-gating \
-	selftest-floorplan selftest-abstract-drc selftest-abstract-1.0 selftest-liberty selftest-clock-figures \
-	selftest-eco-base selftest-eco-abstract
+	selftest-floorplan selftest-abstract-drc selftest-abstract-1.0 selftest-liberty selftest-clock-figures
 
 selftest-layout:
 	@mkdir -p $(selftest_build)

@@ -1,101 +1,0 @@
-include = "signoff/galeforce_pce.limits.toml"
-design = "eco/design.json"
-
-[vars]
-synth_dir = "build/eco/synth"
-views = "build/eco/flow/views"
-base_views = "build/flow/views"
-
-[files]
-synth = "$synth_dir/galeforce_pce.v"
-def = "$views/galeforce_pce.def"
-gds = "$views/galeforce_pce.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["build/eco/src/tb/models/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["build/eco/src/tb/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["build/eco/src/tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["build/eco/src/tb/models/fakeregfile_128x64.v"]
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "raw resets enter two-flop reset synchronizers on D, one in each domain for the core reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_register_port.request_level"]
-reason = "request level from reg_clk into the core's two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control.ack_level"]
-reason = "acknowledge level from core_clk into the register port's two-flop synchronizer, which the synchronized core reset also clears"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_port.request_we", "u_register_port.request_addr", "u_register_port.request_wdata"]
-reason = "held while the request level is high, and captured by the core only after the synchronized request is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_port.request_dropped"]
-reason = "the mark that the host dropped its request since the core reset changes only while reg_req is low or the core reset is seen on reg_clk, and the core takes it only into access_stale, with the held fields, after the synchronized request is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control.read_data"]
-reason = "held until the request falls, and captured by the register port only on the rise of the synchronized acknowledge"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops and chains are inserted after the floorplan and stitched after global placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches stand where a scan chain passes from reg_clk to core_clk flip-flops"
-
-# release 1.1 is the routed database of release 1.0 with a functional ECO
-[frozen]
-start = "$base_views/galeforce_pce.def"
-keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["_114123_", "u_register_port.request_dropped*", "u_register_port.request_history*", "scan_lockup_12", "scan_lockup_13", "scan_lockup_14"]
-reason = "_114123_ is the 1.0 gate that formed the next state of access_stale, left without a load by the patch and removed; the three registers of the request mark, u_register_port.request_dropped and request_history[0] and [1], join the reg_clk tree on the register port's leaf nets, and each heads one of scan chains 12 to 14 behind its own lockup latch, scan_lockup_12 to scan_lockup_14, clocked by reg_clk"
-
-[[goal]]
-figure = "cells_added"
-max = 60
-
-[[goal]]
-figure = "cells_removed"
-max = 20
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 200
