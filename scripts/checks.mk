@@ -21,14 +21,13 @@ CHECK_MODES ?= func shift
 checks: check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan check-clock-gating-final \
 	check-abstract-drc check-abstract-1.0 check-liberty clock-figures check-held-enable
 
-# both resets across a held CONTROL write, a listed miss of release 1.0 that stays
-# out of the sign-off runs; it fails until the defect is fixed
+# both resets across a held CONTROL write at each of 60 offsets, a run that
+# the sign-off bench does not hold
 check-held-enable:
 	@mkdir -p $(CHECKS_BUILD)
 	BENCH_BUILD=$(CHECKS_BUILD)/held_enable BENCH_PLUSARGS="+test=reset_held_enable +max_errors=100000" \
 		tests/run_bench.sh > $(CHECKS_BUILD)/held_enable.log 2>&1; status=$$?; \
 	grep -E '^test=' $(CHECKS_BUILD)/held_enable.log; \
-	grep -h -e 'afterwards' -e 'reg_ack high at edge' $(CHECKS_BUILD)/held_enable/logs/*.log; \
 	grep -h -A6 '^sweep result' $(CHECKS_BUILD)/held_enable/logs/*.log; \
 	exit $$status
 
