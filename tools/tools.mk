@@ -99,7 +99,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1 || { tail -n 30 equiv.log; exit 1; }
 	@tail -n 5 $(EQUIV_DIR)/equiv.log
 
-# router's own commands for the clock tree and routing stages, and for the ECO
-# stage of release 1.1
+# router's own commands for the clock tree and routing stages, and for the
+# functional ECO stage
 ROUTER_HOOKS ?= tools/router_hooks.tcl
 ECO_HOOKS ?= tools/eco_hooks.tcl
