@@ -8,10 +8,12 @@ signed coefficients at their column's scale, and timestamp fields become signed
 counters through a four-phase register port on its own clock. This document
 gives everything that can be observed at the ports, with ``LANES`` = 2.
 
-The text holds for releases 1.0 and 1.1. They differ in one case only, the
-``ENABLE`` bit of a ``CONTROL`` write served after both resets together (see
-`Requests after a core reset`_), and where a rule holds for one release the
-text names it. ``VERSION`` reads the same in both.
+The text holds for releases 1.0, 1.1 and 1.2. Release 1.2 is a new layout of
+the RTL of 1.1, so every rule given for 1.1 holds for 1.2 as well. Releases 1.0
+and 1.1 differ in one case only, the ``ENABLE`` bit of a ``CONTROL`` write
+served after both resets together (see `Requests after a core reset`_), and
+where a rule holds for some releases only the text names them. ``VERSION``
+reads the same in all three.
 
 Ports
 -----
@@ -165,6 +167,8 @@ stands at every port between the pin and its flip-flop. The stream ports run on
      - 16
      -
      - Scan chain outputs. Driven low in the RTL and connected by scan insertion.
+       The order of the registers in each chain belongs to the layout of each
+       release, not to this interface.
 
 Slot 0 and slot 1 belong to decimal lanes 0 and 1 and slot 2 to the timestamp
 lane. A slot whose valid bit is clear carries zero in its value, column, status
@@ -695,7 +699,7 @@ is outside the reset holds ``reg_req`` until it is acknowledged. A host that
        this for a ``CONTROL`` write: the register-port reset drops the request
        level, the core takes the request that the port raises again as a new
        one, and ``ENABLE`` is set. This is a defect of release 1.0, fixed in
-       release 1.1.
+       releases 1.1 and 1.2.
 
 Every write in the register map gives the same state when applied twice,
 except a counter clear, which also drops the events counted in between.
@@ -717,7 +721,7 @@ edge at which the host raises it, with the edges numbered from the raw rise of
 * a host that ``reg_rst_n`` held and that raises its request at once after the
   rise raises it at edge 0.
 
-.. list-table:: ``ENABLE`` after a ``CONTROL`` write with ``ENABLE`` set, release 1.1
+.. list-table:: ``ENABLE`` after a ``CONTROL`` write with ``ENABLE`` set, releases 1.1 and 1.2
    :header-rows: 1
    :widths: 18 30 16 12 24
 
@@ -760,7 +764,7 @@ Release 1.0 gives the same rows for ``core_rst_n`` alone and for ``reg_rst_n``
 alone. With both resets it takes every request that it serves after them as
 new and sets ``ENABLE``, held requests included, because the register-port
 reset holds the request level low until that reset has ended on ``reg_clk``.
-This is the defect of release 1.0 listed as ``reset_held_enable``. In the
+This is the defect of release 1.0 known as ``reset_held_enable``. In the
 reset sweep (run ``reset-sweep``) it set ``ENABLE`` at 13 of 60 offsets of a
 held ``CONTROL`` write, every one at which the write was not acknowledged
 before edge 3 after the fall.
@@ -809,7 +813,7 @@ Where requests meet
        served exactly once after it. If it writes ``CONTROL``, its ``ENABLE``
        bit is ignored and ``DISCARD`` is written, so only a request raised
        after the reset can set ``ENABLE``. Release 1.0 misses this when both
-       resets fall together, and release 1.1 keeps it (see
+       resets fall together, and releases 1.1 and 1.2 keep it (see
        `Requests after a core reset`_). An acknowledge at the first
        or second edge reports a completed access, and the reset then
        overwrites what that write set in ``CONTROL``, ``CHARACTERS`` or the
