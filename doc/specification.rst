@@ -15,11 +15,13 @@ are given in *Galeforce-PCE interface*. This document gives the design behind
 them: the pipeline and its latency, the memories, the clocks and resets, the
 floorplan and the throughput.
 
-The text holds for releases 1.0 and 1.1. Release 1.1 is the layout of 1.0 with
-one change to the register side, made as an ECO: a mark that the host has
+The text holds for releases 1.0, 1.1 and 1.2. Release 1.1 is the layout of 1.0
+with one change to the register side, made as an ECO: a mark that the host has
 dropped its request since the core reset, taken into the core's test of a new
-request (see `Stale requests`_). Where a rule holds for one release the text
-names it. Netlist and layout figures are those of release 1.0.
+request (see `Stale requests`_). Release 1.2 is a new layout of the RTL of 1.1,
+so every rule given for 1.1 holds for it, and `Floorplan`_ gives what its
+layout keeps of 1.0. Where a rule holds for some releases only the text names
+them. Netlist and layout figures are those of release 1.0.
 
 Design parameter
 ----------------
@@ -504,8 +506,8 @@ The following registers are clocked by ``core_clk`` or ``reg_clk`` directly.
    * - ``held_count``, ``held_last`` and ``held_quote_open`` of the scheduler
      - 8 bits, not gated
    * - ``register_port`` and ``control_registers``
-     - control registers of the register side, and in release 1.1 the three
-       flip-flops of the request mark, which have no reset
+     - control registers of the register side, and in releases 1.1 and 1.2 the
+       three flip-flops of the request mark, which have no reset
 
 Crossings
 ~~~~~~~~~
@@ -514,8 +516,9 @@ Apart from the core reset, two levels cross between the domains, each through a
 two-flop ``synchronizer``. They are the request level from ``reg_clk`` to
 ``core_clk`` and the acknowledge level back. The address, write data, write flag and read data are
 held in registers without reset for the whole handshake, so they are stable
-whenever the other side samples them. Release 1.1 adds one qualified level, the
-request mark, which the core takes only in its request capture register.
+whenever the other side samples them. Releases 1.1 and 1.2 add one qualified
+level, the request mark, which the core takes only in its request capture
+register.
 
 .. list-table::
    :header-rows: 1
@@ -527,23 +530,23 @@ request mark, which the core takes only in its request capture register.
      - Kind
    * - ``request_level``
      - ``u_control.u_request_sync``
-     - 1.0, 1.1
+     - all
      - two-flop synchronizer
    * - ``ack_level``
      - ``u_register_port.u_ack_sync``
-     - 1.0, 1.1
+     - all
      - two-flop synchronizer
    * - ``request_we``, ``request_addr``, ``request_wdata``
      - ``u_control.access_we``, ``access_addr``, ``access_wdata``
-     - 1.0, 1.1
+     - all
      - held while the request level is high
    * - ``read_data``
      - ``u_register_port.reg_rdata``
-     - 1.0, 1.1
+     - all
      - held while the acknowledge level is high
    * - ``request_dropped``
      - ``u_control.access_stale``
-     - 1.1
+     - 1.1, 1.2
      - changes only while ``reg_req`` is low or the core reset is seen on
        ``reg_clk``
 
@@ -573,7 +576,7 @@ that copy is low, ``reg_ack`` and the acknowledge synchronizer are held clear,
 so a request still held high is served once after the reset. The copy acts at
 the third ``reg_clk`` edge after the raw fall, so an acknowledge can still rise
 at the first or second edge for an access that the reset then undoes. In
-release 1.1 the same copy also steers the request mark (see
+releases 1.1 and 1.2 the same copy also steers the request mark (see
 `Stale requests`_).
 *Galeforce-PCE interface*, section Resets, states these windows for both
 resets, and the reset runs sweep them over every cycle of a handshake.
@@ -664,11 +667,11 @@ is the level that the request synchronizer sampled two edges before. It stays
 set until the next core reset, and ``access_stale`` is loaded with
 ``~request_fresh``. A register-port reset clears the request level, so with
 both resets together the core sees a low that the host never made, and takes a
-request held across them as new (the defect of release 1.0, listed as
+request held across them as new (the defect of release 1.0, known as
 ``reset_held_enable``).
 
-Release 1.1 adds three flip-flops to ``register_port`` on ``reg_clk`` and keeps
-the test of release 1.0.
+Releases 1.1 and 1.2 add three flip-flops to ``register_port`` on ``reg_clk``
+and keep the test of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -800,6 +803,12 @@ double spacing at the default width. The kit allows no M6 or M7 width between
 32 nm and 160 nm, so the double width of the plan cannot be drawn, and the
 router dropped the spacing of a rule that asked for it. The macros' clock pins join the register tree.
 Clock slew stays at or below 60 ps at the slow corner at every pin of the tree.
+
+Release 1.2 keeps the outline, the rows, the pins and their order, the M7 bands
+and the power grid of 1.0, and builds its trees with the same scripts. Its scan
+chains are stitched again once the clock tree is built, in the order of the
+tree's branches, so that each chain walks neighbouring leaves (*Galeforce-PCE
+integration*, section Scan).
 
 Verification
 ------------
