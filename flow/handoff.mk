@@ -16,7 +16,7 @@ HANDOFF_KIT := $(FLOW_HOME)/platforms/asap7
 handoff_copied := $(TOP).gds $(TOP).lef $(TOP)_SS.lib $(TOP)_FF.lib $(TOP).v $(TOP)_SS.spef $(TOP)_FF.spef \
 	$(TOP).pins
 handoff_made := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).sdc)) \
-	$(TOP).clock_layers.txt
+	$(TOP).clock_layers.txt $(TOP).scan_chains.txt
 handoff_files := $(addprefix $(HANDOFF_DIR)/,$(handoff_copied) $(handoff_made))
 
 handoff: views handoff-files
@@ -59,6 +59,15 @@ $(HANDOFF_DIR)/$(TOP).clock_layers.txt: $(HANDOFF_VIEWS)/$(TOP).def scripts/cloc
 		[ $$status -le 1 ] || { cat $@.new; exit 1; }
 	mv $@.new $@
 	@tail -n 1 $@
+
+# scan chain order for the tester, traced from the hand-off netlist itself
+$(HANDOFF_DIR)/$(TOP).scan_chains.txt: $(HANDOFF_VIEWS)/$(TOP).def scripts/scan_chains.py scripts/lefdef.py
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	rm -f $@.new
+	$(PYTHON) scripts/scan_chains.py $(HANDOFF_VIEWS)/$(TOP).v --order $@.new > $(HANDOFF_WORK)/scan_chains.log 2>&1; \
+		test -s $@.new || { cat $(HANDOFF_WORK)/scan_chains.log; echo "handoff: the scan chains could not be traced"; exit 1; }
+	mv $@.new $@
+	@tail -n 2 $(HANDOFF_WORK)/scan_chains.log
 
 # chip wires in the reserved M7 bands against the block's own layout
 # The kit's deck selects no rules, so it runs on the M6 to M8 shapes within

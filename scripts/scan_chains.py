@@ -119,6 +119,7 @@ def next_stops(netlist, net, output_roots):
 def trace(netlist, chain, output_roots):
     net = f"scan_in[{chain}]"
     flops = []
+    order = []
     inversions = 0
     latches = 0
     while True:
@@ -129,14 +130,17 @@ def trace(netlist, chain, output_roots):
             raise lefdef.FormatError(f"chain {chain} after {where} reaches {names}")
         kind, name, path_inversions, through = stops[0]
         inversions += path_inversions
-        latches += sum(1 for instance in through if netlist.cells[instance][0].startswith("DLL"))
+        lockups = [instance for instance in through if netlist.cells[instance][0].startswith("DLL")]
+        latches += len(lockups)
+        order += [("lockup", instance) for instance in lockups]
         if kind == "port":
             if name != f"scan_out[{chain}]":
                 raise lefdef.FormatError(f"chain {chain} ends on {name}")
-            return flops, inversions % 2, latches
+            return flops, inversions % 2, latches, order
         if name in flops:
             raise lefdef.FormatError(f"chain {chain} passes {name} twice")
         flops.append(name)
+        order.append(("flop", name))
         master, pins = netlist.cells[name]
         if "QN" not in pins:
             raise lefdef.FormatError(f"scan flop {name} has no QN connection")
@@ -149,6 +153,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--hex", help="write each chain's inversion and length for the testbench")
+    parser.add_argument("--order", help="write each chain's flip-flops and lockup latches from scan_in to scan_out")
     args = parser.parse_args()
 
     try:
@@ -163,16 +168,23 @@ def main():
     scan_flops = sum(1 for master, _ in netlist.cells.values() if SCAN_FLOP.match(master))
     print(f"scan_chains: {args.netlist}")
     print(f"{'chain':>5} {'flops':>6} {'inverts':>8} {'lockups':>8}")
-    for index, (flops, inverted, latches) in enumerate(chains):
+    for index, (flops, inverted, latches, _) in enumerate(chains):
         print(f"{index:5d} {len(flops):6d} {inverted:8d} {latches:8d}")
-    lengths = [len(flops) for flops, _, _ in chains]
+    lengths = [len(flops) for flops, _, _, _ in chains]
     on_chains = sum(lengths)
     print(f"scan flops: {scan_flops}, on chains: {on_chains}, lengths {min(lengths)} to {max(lengths)}")
 
     if args.hex:
         with open(args.hex, "w") as handle:
-            for flops, inverted, _ in chains:
+            for flops, inverted, _, _ in chains:
                 handle.write(f"{inverted:01x}{len(flops):04x}\n")
+
+    if args.order:
+        with open(args.order, "w") as handle:
+            handle.write(f"# scan chains of {Path(args.netlist).name}, traced by scan_chains.py: chain, position, kind, instance\n")
+            for index, (_, _, _, order) in enumerate(chains):
+                for position, (kind, name) in enumerate(order):
+                    handle.write(f"{index} {position} {kind} {name}\n")
 
     failed = False
     if max(lengths) - min(lengths) > 1:
