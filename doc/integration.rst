@@ -20,6 +20,15 @@ are byte for byte those of 1.0. Its sign-off record is ``release-1.1``. Every
 layout figure here is that of 1.0 unless 1.1 is named, and the 1.1 figures
 that differ are set beside the 1.0 ones in that record.
 
+Release 1.2 is a new layout of the RTL of 1.1. Its outline, pins, pin order,
+LEF abstract, M7 bands and power grid are those of 1.0, and its clock trees
+are built by the same scripts, so a chip built around 1.0 places, routes and
+powers 1.2 without a change. Its placement, clock trees, scan chains and
+timing views are its own. The scan chains are ordered anew (see `Scan`_), so a
+tester's patterns must be regenerated for 1.2. What this document gives for
+1.1 at the ports and the register port holds for 1.2, and no layout figure
+here is one of 1.2.
+
 Outline
 -------
 
@@ -210,7 +219,9 @@ flip-flops and the 4 scan lockup latches. Release 1.1 adds three flip-flops and
 three lockup latches on the ``reg_clk`` tree of 1.0, whose buffers it keeps,
 so ``reg_clk`` reaches 96 sinks. On ``release-1.1`` their latency at FF with
 derates is 47.0 to 60.0 ps (skew 13.0 ps) and at SS 71.5 to 94.5 ps (skew
-23.0 ps); the ``core_clk`` figures are those of 1.0. The timing model refers every arc
+23.0 ps); the ``core_clk`` figures are those of 1.0. Release 1.2 has the
+registers of 1.1 and builds both trees with the same scripts on its own
+placement, so its latencies differ from those above. The timing model refers every arc
 to the clock port and already holds this latency. The chip's tree builder
 takes it as the insertion delay behind each copy's clock pin, and the chip's
 timing does not add it again.
@@ -259,21 +270,21 @@ rule.
 ====================  ========================  ========  ==================  ==========
 Reset                 Host                      Release   ``ENABLE`` set      Either
 ====================  ========================  ========  ==================  ==========
-``core_rst_n`` alone  outside the reset         1.0, 1.1  j >= 0              j = -1
-both together         in or outside the resets  1.1       j >= 1              j = 0
+``core_rst_n`` alone  outside the reset         all       j >= 0              j = -1
+both together         in or outside the resets  1.1, 1.2  j >= 1              j = 0
 both together         in or outside the resets  1.0       every request
-``reg_rst_n`` alone   in or outside the reset   1.0, 1.1  every request
+``reg_rst_n`` alone   in or outside the reset   all       every request
 ====================  ========================  ========  ==================  ==========
 
-In release 1.1 a ``CONTROL`` write that a host holds across both resets
-falling together is served once after them with ``ENABLE`` clear, as after
-``core_rst_n`` alone, so a write of 0x3 reads 0x2 afterwards. Release 1.0 sets
-``ENABLE`` there, which is its listed defect (13 of 60 offsets of the reset
+In releases 1.1 and 1.2 a ``CONTROL`` write that a host holds across both
+resets falling together is served once after them with ``ENABLE`` clear, as
+after ``core_rst_n`` alone, so a write of 0x3 reads 0x2 afterwards. Release 1.0
+sets ``ENABLE`` there, which is its known defect (13 of 60 offsets of the reset
 sweep, run ``reset-sweep``). A host on ``reg_rst_n`` drops its request and
-does not meet it in either release. Software that reloads the tables after a
+does not meet it in any release. Software that reloads the tables after a
 core reset and then writes ``CONTROL`` raises that write well past these
-edges. ``VERSION`` reads the same in both releases, so software cannot tell
-them apart by it.
+edges. ``VERSION`` reads the same in all three releases, so software cannot
+tell them apart by it.
 
 Output stream restart
 ---------------------
@@ -302,13 +313,23 @@ the ``reg_clk`` registers (25, 29, 27 and 5 of them) and pass to their
 ``core_clk`` registers through one lockup latch each (``DLLx1_ASAP7_75t_R``,
 ``scan_lockup_3`` to ``scan_lockup_6``), clocked by ``reg_clk``. Each register
 passes its scan data on from its inverting output, so the data is inverted at
-every register. The order of every chain is written to ``scan_chains.txt`` in
-the flow folder when the chains are stitched (``make place``).
+every register. The order of every chain of 1.0 and 1.1 is written to
+``scan_chains.txt`` in the flow folder when the chains are stitched, and from
+release 1.2 on the hand-off set carries it as its chain file (see `Views`_).
 
 In release 1.1 each of the three ``reg_clk`` flip-flops that the ECO adds heads
 one of chains 12 to 14 and passes to that chain's ``core_clk`` registers through
 a lockup latch of its own, clocked by ``reg_clk``. Chains 12 to 14 then hold
 1,002 registers, chain 15 keeps 1,001, and the other chains are unchanged.
+
+Release 1.2 stitches its chains again after the clock tree is built, by the
+tree's topology: the registers under each final clock buffer stay together,
+and the groups are walked so that neighbours in a chain sit under sibling
+buffers. It keeps 16 chains of 1,001 to 1,002 registers on the same
+``scan_in`` and ``scan_out`` pins, and has a lockup latch only where a chain
+passes from ``reg_clk`` to ``core_clk`` registers. The order of its chains is
+not fixed by this document. It is given by the chain file of its hand-off, and
+a tester's patterns for 1.0 or 1.1 do not apply to 1.2.
 
 In shift both clocks run at 10 ns (100 MHz) and are driven in phase,
 ``scan_en`` is 1, and both resets are held high. The shift constraints give
@@ -316,19 +337,23 @@ the scan ports, and every other port, 3 ns of the 10 ns period outside the
 block. On ``signoff-3`` the sign-off command gave a shift setup slack of
 +4.769 ns at SS and a hold slack of +9.1 ps at FF.
 
-Neither mode times a change of ``scan_en``. The functional constraints hold it
-at 0 and the shift constraints at 1 by case analysis, and its input budget of
-0.3 of the period (285.6 ps functional, 3 ns shift) applies only to those
-constant values. A change of ``scan_en`` must therefore settle through the
+In releases 1.0 and 1.1 neither mode times a change of ``scan_en``. The
+functional constraints hold it at 0 and the shift constraints at 1 by case
+analysis, and its input budget of 0.3 of the period (285.6 ps functional, 3 ns
+shift) applies only to those constant values. A change of ``scan_en`` must therefore settle through the
 block's scan-enable tree before the next active clock edge, and the chip's
-test timing allows for it. No figure for that delay is given here.
+test timing allows for it. No figure for that delay is given here. Release
+1.2 times the change of ``scan_en`` from shift to capture at the shift clock,
+at the scan-enable and test-enable pins.
 
 Views
 -----
 
 ``make views`` writes the layout views into ``build/flow/views``. The hand-off
 views of release 1.1 are written from the ECO database, with the LEF abstract
-and pin order of 1.0.
+and pin order of 1.0. Those of release 1.2 are written from its own database,
+and ``make check-abstract-1.0`` compares its LEF abstract and pin order with
+the checksums of the 1.0 hand-off.
 ``make handoff`` runs ``make views``, then copies the chip's set into
 ``build/flow/handoff``, writes the files the views lack and lists the
 checksums in ``SHA256SUMS``.
@@ -352,6 +377,10 @@ File                                   Target   Use
                                                 cells, and standing alone
 ``galeforce_pce.clock_layers.txt``     handoff  clock layer report, the share of the
                                                 ``core_clk`` trunk wire on M6 and M7
+``galeforce_pce.scan_chains.txt``      handoff  chain file, traced from the netlist: each
+                                                chain's flip-flops and lockup latches from
+                                                ``scan_in`` to ``scan_out``, one a line with
+                                                chain, position, kind and instance
 =====================================  =======  ===============================================
 
 The views folder also holds the DEF and database of the layout and a plain
