@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each row below gives a failing case that was
 shown, its severity, the change made to the plan or the reason for none, and the
 testbench run (``+test=NAME``) or flow record that covers it. The later rows
-cover the cases settled while the units were being specified, and the last
-section the functional ECO of release 1.1.
+cover the cases settled while the units were being specified, and the last two
+sections the functional ECO of release 1.1 and the new layout of release 1.2.
 
 Ordinary operation
 ------------------
@@ -262,12 +262,13 @@ Cases settled during the unit specification
        offsets swept: each one at which the write was not acknowledged before
        the third edge).
      - serious
-     - Open in release 1.0, whose RTL is frozen, and fixed in release 1.1 by an
-       ECO (section Release 1.1). The outcome is that of a core reset alone
-       (``DISCARD`` written, ``ENABLE`` clear). A host that ``reg_rst_n`` also
-       resets drops the request and does not meet it.
-     - ``+test=reset_held_enable`` (fails; outside the sign-off runs, run by
-       ``make check-held-enable``)
+     - Open in release 1.0, whose RTL is frozen, fixed in release 1.1 by an ECO
+       (section Release 1.1), and fixed in the RTL of release 1.2. The outcome
+       is that of a core reset alone (``DISCARD`` written, ``ENABLE`` clear). A
+       host that ``reg_rst_n`` also resets drops the request and does not meet
+       it.
+     - ``+test=reset_held_enable`` (outside the sign-off runs, run by
+       ``make check-held-enable``; fails on 1.0)
    * - Six units load their datapath register groups through enables on the
        free-running clock, so only 59.8% of the flip-flops are behind a clock
        gate, where clock gating is asked throughout.
@@ -392,3 +393,75 @@ of the 1.1 design, and their results go into record ``release-1.1``.
      - The mark is captured only in the request capture register
        (``access_stale``), whose D pin the existing exception names.
      - Sign-off hold in shift mode at FF (record ``release-1.1``)
+
+Release 1.2 (implementation recovery)
+-------------------------------------
+
+Release 1.2 lays out the RTL and testbench of release 1.1 afresh, with the
+outline, pins, pin order, M7 bands, power grid and clock-tree scripts of 1.0.
+It removes the cells that the flow inserted where their causes can be removed
+instead. The rows give the cases found in the layout of release 1.0 that
+decided what changes and what stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - On a chain stitched in the order of clock arrival, every hop is
+       launched no later than it is captured, which is the wrong sign for
+       hold in shift. Only the clock path that both ends share is credited,
+       so in 1.0 a hop between registers under one final clock buffer needed
+       no hold cell, and a hop between sibling leaves needed one in about 6%
+       of cases, two levels up in 38% and four levels up in 80%.
+     - serious
+     - The chains are stitched again after the clock tree, by its topology.
+       The registers under each final buffer stay together, the groups are
+       walked depth first so that neighbouring groups are siblings, and every
+       hop between groups runs from the group clocked later to the one
+       clocked earlier. The chain check reads the chains from the layout in
+       which they are final.
+     - Hold cells on shift hops, counted before and after the change;
+       sign-off ``slack``, hold in shift mode
+   * - R2
+     - Fitting the outline again to 48% of the later, clock-gated netlist
+       saves only 3% of the area, and moves the M7 bands, the M9 straps and
+       the east pins on which the chip relies.
+     - serious
+     - None. The outline is kept, and its utilization of 46.47% stays a
+       listed miss.
+     - Floorplan check (``make check-floorplan``), chip wires in the bands
+       (``make check-abstract-drc``), ``make check-abstract-1.0``
+   * - R3
+     - Of the slew buffers and rebuffers that the flow inserted in 1.0, only
+       about 1,030 and 600 serve ``scan_en``. The others follow flip-flop outputs,
+       full adders and ``AO32`` gates.
+     - serious
+     - ``scan_en`` gets a designed buffer tree of about 400 leaves, and the
+       slew buffers of functional nets are removed at their sources, by the
+       drive strength and fanout of the driving cells.
+     - Inserted cells counted by kind, before and after the change
+   * - R4
+     - Building the clock tree again for lower skew would replace about 1,470
+       trunk cells that stand fixed on track crossings, and lower skew does
+       not remove the hold cells of the shift hops (R1).
+     - serious
+     - None. The tree and its scripts are kept, and the trunk item stays
+       listed.
+     - Trunk check (``make check-clock-layers``)
+   * - R5
+     - The kit's delay cells (``HB1xp67`` to ``HB4xp67``) match the ``*xp*``
+       don't-use pattern, and are about twice as slow at SS as at FF.
+       ``scan_en`` is held by case analysis in both modes, so its change from
+       shift to capture at the SE and TE pins is never timed, and its input
+       budget constrains nothing.
+     - minor
+     - The delay cells are allowed by name where one replaces a chain of hold
+       buffers, and are checked at SS. The shift constraints time the change
+       of ``scan_en`` from shift to capture at the shift clock.
+     - Sign-off ``slack``, sign-off ``constrained`` endpoints
