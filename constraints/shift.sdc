@@ -18,8 +18,10 @@ create_clock -name reg_clk -period $shift_period [get_ports reg_clk]
 set_clock_uncertainty -setup 150 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
-# shift mode: every scan flip-flop takes its scan input and every clock gate is held open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its change from shift to capture is timed at
+# the shift clock: from its input budget it must reach every SE pin of the
+# flip-flops and clock gates within the shift period. The functional paths
+# that this opens are timed at the shift period too.
 # the tester keeps both resets released while it shifts
 set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]
 
@@ -88,9 +90,11 @@ set_input_delay {*}$reg_edge -min 0 $register_inputs
 set_output_delay {*}$reg_edge -max $port_budget $register_outputs
 set_output_delay {*}$reg_edge -min 0 $register_outputs
 
-# The held request registers reach the core's access registers and the first stage of the
-# request synchronizer only through their D pins, which a scan flip-flop ignores while scan_en
-# is high, so their hold check has no meaning in this mode; the chains cross between the clocks
-# at the lockup latches, which keep theirs.
+# The held request registers reach the core's access registers and the first
+# stage of the request synchronizer only through the request handshake, which
+# is asynchronous in the functional mode. A scan flip-flop ignores D while
+# scan_en is high, and each clock takes its capture pulse alone, so a hold
+# check across the clocks into these pins has no meaning here. The chains
+# cross between the clocks at the lockup latches, which keep theirs.
 set_false_path -hold -from [get_clocks reg_clk] \
     -to [get_pins {u_control.access_*/D u_control.u_request_sync.stage1_reg*/D}]

@@ -19,7 +19,7 @@ CHECK_MODES ?= func shift
 	check-abstract-1.0 selftest-abstract-1.0
 
 checks: check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan check-clock-gating-final \
-	check-abstract-drc check-abstract-1.0 check-liberty clock-figures check-held-enable
+	check-abstract-drc check-abstract-1.0 check-liberty clock-figures check-held-enable check-scan-enable
 
 # both resets across a held CONTROL write at each of 60 offsets, a run that
 # the sign-off bench does not hold
@@ -127,7 +127,7 @@ expect_failure = $(1) > $(2) 2>&1; status=$$?; grep -E 'FAIL|MISMATCH|[1-9][0-9]
 
 check-selftest: selftest-layout selftest-clock-slew selftest-scan selftest-scan-verilator selftest-reset-x selftest-clock-gating \
 	selftest-floorplan selftest-abstract-drc selftest-abstract-1.0 selftest-liberty selftest-clock-figures \
-	selftest-inserted-cells
+	selftest-inserted-cells selftest-scan-enable
 
 selftest-layout:
 	@mkdir -p $(selftest_build)
@@ -247,3 +247,27 @@ selftest-inserted-cells:
 	@$(call expect_failure,$(inserted_cells) $(selftest_build)/mystery_cell.def,$(selftest_build)/mystery_cell.log,cell of unknown name)
 	sed 's/( _13_ Y ) //' $(inserted_small) > $(selftest_build)/undriven_slew.def
 	@$(call expect_failure,$(inserted_cells) $(selftest_build)/undriven_slew.def,$(selftest_build)/undriven_slew.log,slew buffer on an undriven net)
+
+# scan enable in shift mode
+# From its input budget, scan_en must reach every SE pin of the flip-flops and
+# clock gates within the shift period at SS, and after the capture edge at FF.
+.PHONY: check-scan-enable selftest-scan-enable
+SCAN_ENABLE_SDC ?= constraints/shift.sdc
+scan_enable_timing = VIEW=$(1) SCAN_ENABLE_SDC=$(2) SCAN_ENABLE_REPORT=$(3) \
+	$(ROUTER) -exit flow/scan_enable_timing.tcl > $(3:.txt=.log) 2>&1
+
+check-scan-enable: $(CHECK_VIEWS)/galeforce_pce_SS.spef $(CHECK_VIEWS)/galeforce_pce_FF.spef
+	@mkdir -p $(CHECKS_BUILD)
+	status=0; \
+	$(call scan_enable_timing,slow,$(SCAN_ENABLE_SDC),$(CHECKS_BUILD)/scan_enable_SS.txt) || status=1; \
+	$(call scan_enable_timing,fast,$(SCAN_ENABLE_SDC),$(CHECKS_BUILD)/scan_enable_FF.txt) || status=1; \
+	cat $(CHECKS_BUILD)/scan_enable_SS.txt $(CHECKS_BUILD)/scan_enable_FF.txt; \
+	grep -h -e '^PASS' -e '^FAIL' -e '^Error' $(CHECKS_BUILD)/scan_enable_SS.log $(CHECKS_BUILD)/scan_enable_FF.log; \
+	exit $$status
+
+# a shift period of 200 ps leaves scan_en 140 ps from its budget to the pins, which it cannot meet
+selftest-scan-enable: $(CHECK_VIEWS)/galeforce_pce_SS.spef
+	@mkdir -p $(selftest_build)
+	sed 's/^set shift_period .*/set shift_period 200.0/' $(SCAN_ENABLE_SDC) > $(selftest_build)/shift_short.sdc
+	@$(call expect_failure,($(call scan_enable_timing,slow,$(selftest_build)/shift_short.sdc,$(selftest_build)/scan_enable_short.txt); \
+		status=$$?; cat $(selftest_build)/scan_enable_short.log; exit $$status),$(selftest_build)/scan_enable_short.out,shift period of 200 ps)
