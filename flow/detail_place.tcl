@@ -90,5 +90,11 @@ report_design_area
 report_worst_slack -max
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# A netlist gives cells and nets one name space, so the tree's nets are
+# renamed apart from their buffers.
+foreach name [lrange $tree_nets 1 end] {
+    [$block findNet $name] rename ${name}_net
+}
 save_stage 6_detail_place
 write_verilog [stage_path 6_detail_place v]
