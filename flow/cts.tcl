@@ -93,13 +93,25 @@ proc register_mean {origin} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# A macro buffer's input is as heavy as a leaf buffer's output load, so each
+# trunk net takes at most three of them. Six on one net put its slew at 61 ps,
+# over the 60 ps limit of the clock paths.
+set macros_per_trunk 3
+set macro_host_count [dict create]
+proc macro_hosts {name} {
+    if {[dict exists $::macro_host_count $name]} {
+        return [dict get $::macro_host_count $name]
+    }
+    return 0
+}
+
 proc nearest_arrival {trunks target x y} {
     global distance_weight dbu
     set best ""
     set best_score inf
     foreach trunk $trunks {
         set driver [$trunk getFirstOutput]
-        if {$driver eq "NULL"} {
+        if {$driver eq "NULL" || [macro_hosts [$trunk getName]] >= $::macros_per_trunk} {
             continue
         }
         lassign [$driver getAvgXY] found driver_x driver_y
@@ -166,6 +178,7 @@ foreach inst_name [lsort -unique [lmap entry $macro_clocks {lindex $entry 0}]] {
     foreach iterm $iterms {
         $iterm connect $best
     }
+    dict incr macro_host_count [$best getName]
     set buffer [insert_buffer -buffer_cell $macro_buffer -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name macro_clock -net_name macro_clock]
@@ -186,12 +199,14 @@ for {set round 0} {$round < 3} {incr round} {
         set feed [get_property [sta_pin [[$input getNet] getFirstOutput]] arrival_max_rise]
         set error [expr {[get_property [sta_pin [macro_pin $buffer]] arrival_max_rise] - $mean}]
         if {abs($error) > 8.0} {
+            dict incr macro_host_count [[$input getNet] getName] -1
             lassign [nearest_arrival $trunks [expr {$feed - $error}] $x $y] best arrival
             if {$best ne [$input getNet]} {
                 $input disconnect
                 $input connect $best
                 incr moved
             }
+            dict incr macro_host_count [[$input getNet] getName]
         }
     }
     if {!$moved} {
