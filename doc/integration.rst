@@ -332,19 +332,27 @@ not fixed by this document. It is given by the chain file of its hand-off, and
 a tester's patterns for 1.0 or 1.1 do not apply to 1.2.
 
 In shift both clocks run at 10 ns (100 MHz) and are driven in phase,
-``scan_en`` is 1, and both resets are held high. The shift constraints give
-the scan ports, and every other port, 3 ns of the 10 ns period outside the
-block. On ``signoff-3`` the sign-off command gave a shift setup slack of
-+4.769 ns at SS and a hold slack of +9.1 ps at FF.
+``scan_en`` is 1, and both resets are held high. Each clock takes its capture
+pulse alone. The shift constraints give the scan ports, and every other port,
+3 ns of the 10 ns period outside the block. On ``signoff-3`` the sign-off
+command gave a shift setup slack of +4.769 ns at SS and a hold slack of
++9.1 ps at FF.
 
 In releases 1.0 and 1.1 neither mode times a change of ``scan_en``. The
 functional constraints hold it at 0 and the shift constraints at 1 by case
 analysis, and its input budget of 0.3 of the period (285.6 ps functional, 3 ns
-shift) applies only to those constant values. A change of ``scan_en`` must therefore settle through the
-block's scan-enable tree before the next active clock edge, and the chip's
-test timing allows for it. No figure for that delay is given here. Release
-1.2 times the change of ``scan_en`` from shift to capture at the shift clock,
-at the scan-enable and test-enable pins.
+shift) applies only to those constant values. A change of ``scan_en`` must
+therefore settle through the block's scan-enable tree before the next active
+clock edge, and the chip's test timing allows for it.
+
+From release 1.2 the shift constraints leave ``scan_en`` free, so its change
+from shift to capture is timed at the shift clock. From its 3 ns input budget
+it must reach the SE pin of every flip-flop and clock gate within the 10 ns
+period at SS, and it must not reach one before that edge's hold at FF. The
+functional paths that this opens are timed at the shift period too. Because
+each clock captures alone, hold across the two clocks into the core's access
+registers and the request synchronizer is excepted in the shift mode, as
+before. ``make check-scan-enable`` reports the worst SE pin at each corner.
 
 Views
 -----
