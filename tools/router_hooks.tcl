@@ -15,3 +15,10 @@ proc hold_trunk_layers {nets layers} {
 proc first_route_args {nets} {
     return [list -first_nets $nets]
 }
+
+# clock tree stage: setup repair by sizing, pin and threshold swaps and logic
+# rebuilds alone, since the router's final sizing pass otherwise adds buffers
+# even where buffering is switched off
+proc repair_setup_without_buffers {} {
+    repair_timing -setup -sequence {size swap vt_swap remap}
+}
