@@ -335,12 +335,15 @@ estimate_parasitics -placement
 report_corner_timing
 
 # repair at both corners
-# Setup repair here keeps to sizing, pin swaps, threshold swaps and logic
-# rebuilds. Given buffering as well, it rebuffered thousands of nets on paths
-# that met, 3,600 to 13,400 buffers in trial runs, where sizing alone closes.
-# The kit's delay cells are free for the hold repair only.
+# Setup repair here adds no buffers. Given buffering, it rebuffered thousands
+# of nets on paths that met, 3,600 to 13,400 buffers in trial runs, where
+# sizing alone closes. The kit's delay cells are free for the hold repair only.
 set hold_margin 10
-repair_timing -setup -sequence {size swap vt_swap remap}
+if {[info commands repair_setup_without_buffers] ne ""} {
+    repair_setup_without_buffers
+} else {
+    repair_timing -setup -skip_buffering
+}
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
