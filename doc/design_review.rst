@@ -465,3 +465,15 @@ decided what changes and what stays.
        buffers, and are checked at SS. The shift constraints time the change
        of ``scan_en`` from shift to capture at the shift clock.
      - Sign-off ``slack``, sign-off ``constrained`` endpoints
+
+Run ``release-1.2`` gave the figures that close or keep each row. R1: 39 hold
+cells on shift hops, against 6,916 on the baseline of the merged RTL, and
+shift hold slack of +28.6 ps at SS and +11.3 ps at FF. R2: the outline is
+kept and utilization after the scan swap is 46.48%, listed. R3: 453 cells on
+``scan_en``, none of them repair buffers. Of the functional slew buffers only
+those behind flip-flops were removed at their source, by sizing the scan
+flip-flops; 5,834 remain, against 5,682 on the baseline, behind inverters,
+synthesis buffers, full adders and ``AO32`` gates (run record *Recovery trials*).
+R4: the trunk figure is 99.50%, listed. R5: the hold repair placed 4,091 delay
+cells and 81 buffers, setup at SS is +32.1 ps, and ``scan_en`` reaches every SE
+pin with 6.25 ns of setup slack at SS and 80.4 ps of hold slack at FF.

@@ -805,7 +805,9 @@ router dropped the spacing of a rule that asked for it. The macros' clock pins j
 Clock slew stays at or below 60 ps at the slow corner at every pin of the tree.
 
 Release 1.2 keeps the outline, the rows, the pins and their order, the M7 bands
-and the power grid of 1.0, and builds its trees with the same scripts. Its scan
+and the power grid of 1.0, and builds its trees with the same scripts, except
+that each trunk net of ``core_clk`` takes at most three macro clock buffers
+(six on one net put its slew over 60 ps). Its scan
 chains are stitched again once the clock tree is built, in the order of the
 tree's branches, so that each chain walks neighbouring leaves (*Galeforce-PCE
 integration*, section Scan).
