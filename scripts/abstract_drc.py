@@ -67,6 +67,29 @@ def openings(rects, size):
     return gaps
 
 
+def read_stripes(path, layer):
+    stripes = []
+    units = None
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            if line.startswith("SPECIALNETS"):
+                inside = True
+                continue
+            if inside and line.startswith("END SPECIALNETS"):
+                break
+            if inside and re.search(rf"\b{layer} [1-9]\d* \+ SHAPE STRIPE", line):
+                found = re.search(r"\( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", line)
+                if not found or units is None:
+                    raise CheckError(f"{path}: unparsed stripe line: {line.strip()}")
+                x0, y0, x1, y1 = found.groups()
+                if x1 in (x0, "*"):
+                    stripes.append(int(x0) / units)
+    return sorted(set(stripes))
+
+
 def read_blockages(path, layer):
     bands = []
     units = None
@@ -127,7 +150,7 @@ def main():
     parser.add_argument("--track-pitch", type=float, default=0.064)
     parser.add_argument("--wire-width", type=float, default=0.032)
     parser.add_argument("--stray", action="store_true",
-                        help="add one wire midway between two bands, where the block's own M7 lies")
+                        help="add one wire on the block's M7 supply stripe nearest the middle between two bands")
     parser.add_argument("--cpus", default="0-3", help="processors for the deck, which asks for 8 threads")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
@@ -184,9 +207,20 @@ def main():
     if args.stray:
         low = gaps[chosen[0]][1]
         high = gaps[chosen[0] + 1][0] if chosen[0] + 1 < len(gaps) else size[0]
-        track = round(((low + high) / 2 - args.track_offset) / args.track_pitch)
+        try:
+            stripes = [x for x in read_stripes(args.def_file, "M7") if low < x < high]
+        except (OSError, CheckError) as error:
+            print(f"abstract_drc: FAIL, cannot read the supply stripes: {error}")
+            return 2
+        if not stripes:
+            print(f"abstract_drc: FAIL, no M7 supply stripe between bands {chosen[0]} and {chosen[0] + 1}")
+            return 2
+        middle = (low + high) / 2
+        stripe = min(stripes, key=lambda x: abs(x - middle))
+        track = round((stripe - args.track_offset) / args.track_pitch)
         wires.append(("bus_stray", args.track_offset + track * args.track_pitch))
-        print(f"stray wire at x {wires[-1][1]:.3f} um, between bands {chosen[0]} and {chosen[0] + 1}")
+        print(f"stray wire at x {wires[-1][1]:.3f} um, on the M7 supply stripe at {stripe:.3f} um "
+              f"between bands {chosen[0]} and {chosen[0] + 1}")
     print(f"test wires: {len(wires)} on M7 in {len(chosen)} bands, {args.wire_width * 1000:.0f} nm wide, "
           f"across the block's height")
 
