@@ -15,23 +15,24 @@ kept landed in the commit given in the last column.
 Figures
 -------
 
-==========================  =====  =====  =====  ======  =======  ======  =========  ==============  ============
-Trial                       Hold   Hold   Slew   Rebuf.  scan_en  Placed  Area um2   Setup / hold    Kept in
-                            shift  func   func   func    cells    cells               ps
-==========================  =====  =====  =====  ======  =======  ======  =========  ==============  ============
-``baseline-1.2`` (e62d0fa)  6,916  4,556  5,682  959     1,015    102,304 14,932.4   +19.5 / +7.6    reference
-``order``                   46     5,349  5,926  6,141   1,017    100,456 14,651.6   +17.0 / +8.5    3e8760f
-``route-no-buffers``        47     5,401  6,114  966     1,017    95,575  14,406.2   +18.1 / +9.4    87d2cc0
-``hold-delay-cells``        45     3,921  6,310  0       1,021    93,464  14,254.1   +20.8 / +9.6    87d2cc0
-``synth-buffers-out``       38     4,493  4,747  17,068  1,497    109,118 14,813.4   +17.3 / +8.5    dropped
-``flop-sizes``              33     4,207  4,576  12,624  1,605    105,660 14,749.6   +34.5 / +9.3    979004b
-``cts-no-buffers``          41     4,178  5,077  3,024   1,607    96,583  14,338.6   +22.6 / +9.3    dropped
-``cts-few-cells``           34     4,506  5,688  757     1,024    94,889  14,345.2   +18.2 / +4.0    dropped
-``cts-sizing-only``         37     4,271  5,798  0       1,020    94,383  14,366.1   +26.7 / +8.6    87d2cc0
-``scan-enable-tree``        see its own record                                                       f6e7c16
-``integrated`` (f806842)    34     4,114  5,805  988     453      94,524  14,333.5   +19.6 / +6.4    f806842
-``macro-hosts`` (23422de)   39     4,133  5,834  890     453      94,482  14,321.3   +26.9 / +9.6    23422de
-==========================  =====  =====  =====  ======  =======  ======  =========  ==============  ============
+==========================  ==========  =========  =========  ===========  =============  ============  ==========  =================  =========
+Trial                       Hold shift  Hold func  Slew func  Rebuf. func  scan_en cells  Placed cells  Area (um2)  Setup / hold (ps)  Kept in
+==========================  ==========  =========  =========  ===========  =============  ============  ==========  =================  =========
+``baseline-1.2`` (e62d0fa)  6,916       4,556      5,682      959          1,015          102,304       14,932.4    +19.5 / +7.6       reference
+``order``                   46          5,349      5,926      6,141        1,017          100,456       14,651.6    +17.0 / +8.5       3e8760f
+``route-no-buffers``        47          5,401      6,114      966          1,017          95,575        14,406.2    +18.1 / +9.4       87d2cc0
+``hold-delay-cells``        45          3,921      6,310      0            1,021          93,464        14,254.1    +20.8 / +9.6       87d2cc0
+``synth-buffers-out``       38          4,493      4,747      17,068       1,497          109,118       14,813.4    +17.3 / +8.5       dropped
+``flop-sizes``              33          4,207      4,576      12,624       1,605          105,660       14,749.6    +34.5 / +9.3       979004b
+``cts-no-buffers``          41          4,178      5,077      3,024        1,607          96,583        14,338.6    +22.6 / +9.3       dropped
+``cts-few-cells``           34          4,506      5,688      757          1,024          94,889        14,345.2    +18.2 / +4.0       dropped
+``cts-sizing-only``         37          4,271      5,798      0            1,020          94,383        14,366.1    +26.7 / +8.6       87d2cc0
+``integrated`` (f806842)    34          4,114      5,805      988          453            94,524        14,333.5    +19.6 / +6.4       f806842
+``macro-hosts`` (23422de)   39          4,133      5,834      890          453            94,482        14,321.3    +26.9 / +9.6       23422de
+==========================  ==========  =========  =========  ===========  =============  ============  ==========  =================  =========
+
+The designed scan-enable tree was judged in its own record (``scan-enable-tree``)
+and landed in f6e7c16 before ``integrated``.
 
 Hold shift counts hold cells whose loads are all on the scan path, hold func
 those with no load there. Slew func and Rebuf. count slew buffers and

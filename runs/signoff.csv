@@ -3,19 +3,19 @@ galeforce_pce,bench_bytes_per_cycle,32
 galeforce_pce,bench_bytes_per_cycle_catchup,32
 galeforce_pce,bench_bytes_per_cycle_clustered,31.542
 galeforce_pce,bench_latency_cycles,20
-galeforce_pce,cell_area_um2,14919.7
+galeforce_pce,cell_area_um2,14321.3
 galeforce_pce,core_area_um2,46865.4
 galeforce_pce,die_area_um2,48794.6
-galeforce_pce,excepted_endpoints,226
-galeforce_pce,exceptions,10
-galeforce_pce,hold_slack_ns,0.009063
+galeforce_pce,excepted_endpoints,217
+galeforce_pce,exceptions,9
+galeforce_pce,hold_slack_ns,0.011286
 galeforce_pce,max_delays_ns,0.952
 galeforce_pce,period_ns,0.952
-galeforce_pce,power_mw,110.873
-galeforce_pce,setup_slack_ns,0.046857
-galeforce_pce,synth_cells,79437
-galeforce_pce,timed_endpoints,68059
-galeforce_pce,wire_length_um,701254
+galeforce_pce,power_mw,110.512
+galeforce_pce,setup_slack_ns,0.032084
+galeforce_pce,synth_cells,79450
+galeforce_pce,timed_endpoints,84300
+galeforce_pce,wire_length_um,711720
 galeforce_pce_eco,bench_bytes_per_cycle,32
 galeforce_pce_eco,bench_bytes_per_cycle_catchup,32
 galeforce_pce_eco,bench_bytes_per_cycle_clustered,31.542
