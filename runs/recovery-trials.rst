@@ -68,12 +68,12 @@ nothing, since the repair never resizes a register. ``flop-sizes`` sizes each
 scan flip-flop whose output net is slower than 110 ps at SS, from SDFHx1 up to
 SDFHx4, before the slew repair: 500 flip-flops grew and the slew buffers
 behind flip-flops fell from 1,400 to 945. In that run the setup repair after
-the tree rebuffered 13,350 nets from a worst slack of -22.3 ps. The repair's
+the tree inserted 13,350 buffers from a worst slack of -22.3 ps. The repair's
 own switch against buffering (``cts-no-buffers``) still let its final sizing
-pass insert 3,671 buffers, and the few-cell mode (``cts-few-cells``) left hold
-at +4.0 ps with four slew misses. ``cts-sizing-only`` limits that repair to
-sizing, pin swaps, threshold swaps and logic rebuilds, which closed setup with
-no buffer.
+pass insert 3,671 buffers, and a mode that changes only the cells of failing
+paths (``cts-few-cells``) left hold at +4.0 ps with four slew misses.
+``cts-sizing-only`` limits that repair to sizing, pin swaps, threshold swaps
+and logic rebuilds, which closed setup with no buffer.
 
 ``integrated`` adds the designed scan-enable tree of 453 cells (record
 ``scan-enable-tree``). Its clock check failed: six macro clock buffers hung on
