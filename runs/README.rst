@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record beside this table; ``eco-try``
 and the clean run stopped at commit 2231d3c are described in
-``release-1.1.rst``. WNS and TNS are
+``release-1.1.rst``, the trials of release 1.2 in ``recovery-trials.rst``, and
+``baseline-1.2`` and ``release-1.2-try`` in ``release-1.2.rst``. WNS and TNS are
 setup figures at the slow corner in the functional mode. Figures before layout
 rest on ideal clocks and estimated wires, and every figure that involves a
 macro path rests on the typical-only SRAM views, so it is an estimate. Layout
@@ -35,4 +36,10 @@ Run                             Stage reached                WNS (ps)  TNS (ns) 
 ``release-1.1`` (7dc737b)       ``make signoff``, both       +46.9     0         +9.7    0         0      23,988 (51%)
 ``release-1.1`` (7dc737b)       1.1 with release bars        +46.9     0         +9.7    0         0      23,988 (51%)
 ``scan-enable-tree`` (e7f2f3b)  detailed route, ECO stage    +16.8     0         +8.1    0         0      23,971 (51%)
+``baseline-1.2`` (e62d0fa)      detailed route, ECO stage    +19.5     0         +7.6    0         0      23,997 (51%)
+``baseline-1.2`` (e62d0fa)      sign-off slack only          +25.9     0         +9.2    n/a       n/a    23,997 (51%)
+``recovery-trials``             detailed route, ECO stage    +17..35   0         +4..10  0         0      see the record
+``release-1.2-try`` (f806842)   whole ``make signoff``       +25.4     0         +10.8   0         0      23,398 (50%)
+``release-1.2`` (481594d)       whole ``make signoff``       +32.1     0         +11.3   0         0      23,386 (50%)
+``release-1.2`` (481594d)       sign-off with release bars   +32.1     0         +11.3   0         0      23,386 (50%)
 ==============================  ===========================  ========  ========  ======  ========  =====  ===================
