@@ -39,6 +39,13 @@ those with no load there. Slew func and Rebuf. count slew buffers and
 rebuffers whose root driver is not ``scan_en``. The scan_en column counts
 every cell between the port and the SE pins.
 
+The routed layout of ``macro-hosts`` is the one that run ``release-1.2``
+rebuilt from a clean clone (the same inserted-cell counts, and the clock tree
+stage's hook gave a byte-identical DEF), so its picture is that of the
+release record. The layouts of the other trials were not kept.
+
+.. image:: pictures/release-1.2.png
+
 Causes and fixes
 ----------------
 

@@ -9,6 +9,11 @@ left. Slews are at SS with the case analysis on ``scan_en`` lifted, and the
 other figures are the flow's own after the ECO stage, with the functional
 constraints.
 
+.. image:: pictures/scan-enable-tree.png
+
+The routed layout of that run (``9_eco.def`` of its build, drawn by
+``flow/layout_picture.tcl``).
+
 Flow report lines::
 
     detailed placement, global places  scan enable tree: 449 cells, 406 leaves, 28 branches, 14 trunk buffers and a root
