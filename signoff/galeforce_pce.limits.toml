@@ -1,4 +1,4 @@
-# Galeforce-PCE, one pipeline copy, closed flat on ASAP7 for the long-life grade.
+# Galeforce-PCE, one pipeline copy, closed flat on ASAP7 for the long-life grade, 1.15 GHz speed grade.
 kind = "block"
 kit = "asap7"
 cells = 100000                  # about 50,000 planned, set at twice that because synthesis settings alone move the count by half
@@ -8,13 +8,13 @@ ir_drop_pct = 3                 # static drop, each rail
 
 [timing]
 max_slew_ns = 0.12              # data transition at SS; the 60 ps clock limit is measured by the project's own script
-max_delay_ns = 0.952            # longest bound on a core_clk/reg_clk crossing or an asynchronous reset input
+max_delay_ns = 0.870            # longest bound on a core_clk/reg_clk crossing or an asynchronous reset input
 
 # clocks by mode; the first entry that matches binds
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 0.952
+period_ns = 0.870
 uncertainty_ns = [0.008, 0.029]
 
 [[timing.clock]]
@@ -76,11 +76,12 @@ load_ff = 4.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# 2 mW a macro at the full rate of 1.05 GHz, scaled to 1.15 GHz and rounded up
 [power]
-macro_mw.fakeram7_64x256 = 2.0
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram_256x128 = 2.0
-macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeram7_64x256 = 2.2
+macro_mw.fakeram_256x64 = 2.2
+macro_mw.fakeram_256x128 = 2.2
+macro_mw.fakeregfile_128x64 = 2.2
 
 # sustained input rate of the workload run, and beat-to-slot latency with the FIFOs empty
 [[goal]]
