@@ -1,3 +1,10 @@
+# the core_clk period in ns, set once in the design file; every run takes it from there
+CORE_PERIOD_NS := $(shell python3 scripts/design_period.py design.json core_clk)
+ifeq ($(CORE_PERIOD_NS),)
+$(error the design file gives no core_clk period)
+endif
+export CORE_PERIOD_NS
+
 include tools/tools.mk
 -include ci.mk
 
@@ -7,6 +14,8 @@ PYTHON ?= python3
 FLOW_BUILD := build/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
+# the constraints read the core_clk period from the design file
+FLOW_SDC_INPUTS := $(FLOW_SDC) design.json
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 
 # stage stamps
@@ -18,9 +27,9 @@ floorplan_inputs := $(FLOW_NETLIST) flow/floorplan.tcl flow/macros.tcl flow/rese
 	flow/tapcells.tcl flow/pins.tcl flow/pin_order.cfg
 pdn_inputs := flow/pdn.tcl
 scan_swap_inputs := flow/scan_swap.tcl
-global_place_inputs := flow/global_place.tcl $(FLOW_SDC)
+global_place_inputs := flow/global_place.tcl $(FLOW_SDC_INPUTS)
 scan_stitch_inputs := flow/scan_stitch.tcl
-detail_place_inputs := flow/detail_place.tcl flow/scan_enable_tree.tcl $(FLOW_SDC)
+detail_place_inputs := flow/detail_place.tcl flow/scan_enable_tree.tcl $(FLOW_SDC_INPUTS)
 
 define flow_stage
 $(FLOW_BUILD)/$(1).sha: $(if $(3),$(FLOW_BUILD)/$(3).odb) $(4) FORCE

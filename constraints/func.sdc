@@ -5,7 +5,15 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
 }
 
 # core_clk
-set core_period 952.0
+# Its period is set once, in the design file (in ns), which every run reads.
+# The constraints are read from the project's root.
+set design_channel [open design.json]
+set design_text [read $design_channel]
+close $design_channel
+if {![regexp {"port"\s*:\s*"core_clk"\s*,\s*"period_ns"\s*:\s*([0-9.]+)} $design_text -> core_period_ns]} {
+    error "design.json gives no period for core_clk"
+}
+set core_period [expr {round(1000000.0 * $core_period_ns) / 1000.0}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 29 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

@@ -7,7 +7,7 @@ ROUTE_SLACK_FLOOR ?=
 ROUTER_HOOKS ?=
 export ROUTE_SLACK_FLOOR ROUTER_HOOKS
 
-backend_inputs := flow/backend.tcl $(FLOW_SDC) $(ROUTER_HOOKS)
+backend_inputs := flow/backend.tcl $(FLOW_SDC_INPUTS) $(ROUTER_HOOKS)
 cts_inputs := flow/cts.tcl flow/scan_order.tcl flow/trunk_access.tcl $(backend_inputs)
 route_inputs := flow/route.tcl flow/trunk_access.tcl $(backend_inputs)
 eco_inputs := flow/eco.tcl flow/trunk_access.tcl $(backend_inputs)
@@ -41,12 +41,12 @@ $(VIEW_DIR)/$(TOP).def: $(FLOW_BUILD)/$(VIEW_STAGE).odb flow/views.tcl $(FLOW_SE
 	VIEW=final $(ROUTER) -exit flow/views.tcl > $(VIEW_DIR)/final.log 2>&1 \
 		|| { tail -n 30 $(VIEW_DIR)/final.log; exit 1; }
 
-$(VIEW_DIR)/$(TOP)_SS.lib: $(FLOW_BUILD)/$(VIEW_STAGE).odb flow/views.tcl $(FLOW_SETTINGS) flow/backend.tcl $(FLOW_SDC)
+$(VIEW_DIR)/$(TOP)_SS.lib: $(FLOW_BUILD)/$(VIEW_STAGE).odb flow/views.tcl $(FLOW_SETTINGS) flow/backend.tcl $(FLOW_SDC_INPUTS)
 	@mkdir -p $(VIEW_DIR)
 	VIEW=slow $(ROUTER) -exit flow/views.tcl > $(VIEW_DIR)/slow.log 2>&1 \
 		|| { tail -n 30 $(VIEW_DIR)/slow.log; exit 1; }
 
-$(VIEW_DIR)/$(TOP)_FF.lib: $(FLOW_BUILD)/$(VIEW_STAGE).odb flow/views.tcl $(FLOW_SETTINGS) flow/backend.tcl $(FLOW_SDC)
+$(VIEW_DIR)/$(TOP)_FF.lib: $(FLOW_BUILD)/$(VIEW_STAGE).odb flow/views.tcl $(FLOW_SETTINGS) flow/backend.tcl $(FLOW_SDC_INPUTS)
 	@mkdir -p $(VIEW_DIR)
 	VIEW=fast $(ROUTER) -exit flow/views.tcl > $(VIEW_DIR)/fast.log 2>&1 \
 		|| { tail -n 30 $(VIEW_DIR)/fast.log; exit 1; }

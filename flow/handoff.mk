@@ -38,7 +38,7 @@ $(addprefix $(HANDOFF_DIR)/,$(handoff_copied)):
 	test -s $(HANDOFF_VIEWS)/$(@F) && install -m 0644 $(HANDOFF_VIEWS)/$(@F) $@.new && mv $@.new $@
 
 define handoff_sdc
-$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc: constraints/$(1).sdc scripts/handoff_sdc.tcl flow/settings.tcl \
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc: constraints/$(1).sdc design.json scripts/handoff_sdc.tcl flow/settings.tcl \
 		$(HANDOFF_VIEWS)/$(TOP).def $(HANDOFF_VIEWS)/$(TOP)_$(2).lib
 	@mkdir -p $(HANDOFF_WORK)
 	rm -f $$@
@@ -93,7 +93,7 @@ selftest-abstract-drc: $(HANDOFF_VIEWS)/$(TOP).gds $(HANDOFF_VIEWS)/$(TOP).def s
 LIBERTY_SDC ?= constraints/func.sdc
 
 define liberty_corner
-$(HANDOFF_WORK)/liberty/layout_$(1).tsv: $(HANDOFF_VIEWS)/$(TOP).def $(HANDOFF_VIEWS)/$(TOP)_$(1).lib $(LIBERTY_SDC) \
+$(HANDOFF_WORK)/liberty/layout_$(1).tsv: $(HANDOFF_VIEWS)/$(TOP).def $(HANDOFF_VIEWS)/$(TOP)_$(1).lib $(LIBERTY_SDC) design.json \
 		scripts/liberty_compare.tcl
 	@mkdir -p $$(@D)
 	LIBERTY_CORNER=$(1) LIBERTY_ODB=$(HANDOFF_VIEWS)/$(TOP).odb LIBERTY_SPEF=$(HANDOFF_VIEWS)/$(TOP)_$(1).spef \
@@ -127,7 +127,7 @@ CLOCK_FIGURES_SDC ?= constraints/func.sdc
 
 define clock_corner
 $(HANDOFF_WORK)/clock/figures_$(1).txt: $(HANDOFF_VIEWS)/$(TOP).def $(HANDOFF_VIEWS)/$(TOP)_$(1).lib \
-		$(CLOCK_FIGURES_SDC) scripts/clock_figures.tcl
+		$(CLOCK_FIGURES_SDC) design.json scripts/clock_figures.tcl
 	@mkdir -p $$(@D)
 	CLOCK_CORNER=$(1) CLOCK_ODB=$(HANDOFF_VIEWS)/$(TOP).odb CLOCK_SPEF=$(HANDOFF_VIEWS)/$(TOP)_$(1).spef \
 		CLOCK_SDC=$(CLOCK_FIGURES_SDC) CLOCK_OUT=$$@.new CLOCK_THREADS=$(HANDOFF_THREADS) \

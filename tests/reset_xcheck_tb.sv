@@ -2,7 +2,8 @@
 
 module reset_xcheck_tb;
 
-  localparam real CORE_HALF_NS = 0.476;
+  // the core_clk period comes from the design file, by +period_ns; a run without it stops
+  real core_half_ns;
   localparam real REG_HALF_NS = 2.5;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int REG_RESET_CYCLES = 6;
@@ -15,7 +16,16 @@ module reset_xcheck_tb;
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
 
-  initial forever #(CORE_HALF_NS) core_clk = ~core_clk;
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("RESET-X FAIL: no +period_ns given");
+      $fatal(1, "no +period_ns");
+    end
+    core_half_ns = period_ns / 2.0;
+    $display("core_clk %0.3f ns", period_ns);
+    forever #(core_half_ns) core_clk = ~core_clk;
+  end
 
   initial begin
     #0.3;

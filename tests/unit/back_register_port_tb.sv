@@ -2,7 +2,9 @@
 
 module back_register_port_tb;
 
-    localparam CORE_HALF = 476;
+    // the core_clk period is the design file's, given by +period_ns
+    integer    core_half;
+    real       core_period_ns;
     localparam REG_HALF = 2500;
     localparam CORE_RESET_CYCLES = 32;
     localparam REG_RESET_CYCLES = 7;
@@ -66,7 +68,14 @@ module back_register_port_tb;
     time    release_time = 0;
     integer reg_phase;
 
-    always #CORE_HALF core_clk = ~core_clk;
+    initial begin
+        if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+            $display("FAIL back_register_port_tb: no +period_ns given");
+            $finish;
+        end
+        core_half = $rtoi(core_period_ns * 500.0 + 0.5);
+        forever #(core_half) core_clk = ~core_clk;
+    end
 
     initial begin
         reg_phase = $urandom_range(0, 2 * REG_HALF - 1);

@@ -7,6 +7,9 @@ cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_S
 models="$root/tb/models/fakeram7_64x256.v $root/tb/models/fakeram_256x64.v $root/tb/models/fakeram_256x128.v $root/tb/models/fakeregfile_128x64.v"
 common="$root/rtl/clock_gate.v $root/rtl/synchronizer.v $root/rtl/reset_synchronizer.v $root/rtl/sram_64x256.v $root/rtl/sram_256x64.v $root/rtl/sram_256x128.v $root/rtl/fifo_ram_128x64.v"
 seed=${SEED:-1}
+# the core_clk period is the design file's
+period_ns=$(python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk"))' "$root/design.json") \
+    || { echo "FAIL no core_clk period in $root/design.json"; exit 1; }
 
 if [ ! -f "$cells" ]; then
     echo "FAIL cell models not found: $cells"
@@ -21,7 +24,7 @@ run_bench() {
         --top-module "$name" --Mdir "$build/$name" -o "$name" \
         "$root/tests/unit/$name.sv" "$@" $common $models "$cells" > "$build/$name/build.log" 2>&1 \
         || { echo "FAIL $name does not build, see $build/$name/build.log"; return 1; }
-    "$build/$name/$name" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$build/$name/run.log" 2>&1 || true
+    "$build/$name/$name" +verilator+seed+"$seed" +verilator+rand+reset+2 "+period_ns=$period_ns" > "$build/$name/run.log" 2>&1 || true
     grep -E "^(PASS|FAIL)" "$build/$name/run.log" || true
     grep -q "^PASS $name" "$build/$name/run.log" && ! grep -q "^FAIL" "$build/$name/run.log"
 }
