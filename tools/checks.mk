@@ -18,7 +18,7 @@ check-reset-x: check-reset-x-rtl check-reset-x-netlist
 # four-state reset run: log, design files, options
 define reset_x
 mkdir -p $(dir $(1)); \
-	$(SIMULATOR) sim tests/reset_xcheck_tb.sv $(2) --top reset_xcheck_tb --seed $(CHECK_SEED) $(3) > $(1) 2>&1; \
+	$(SIMULATOR) sim tests/reset_xcheck_tb.sv $(2) --top reset_xcheck_tb --seed $(CHECK_SEED) +period_ns=$(CORE_PERIOD_NS) $(3) > $(1) 2>&1; \
 	status=$$?; grep -v -e '^\s*$$' -e 'warning' $(1) | tail -n 12; exit $$status
 endef
 

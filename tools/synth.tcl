@@ -49,7 +49,7 @@ if {[llength $gates]} {
 # functional constraints at the slow corner
 set ::env(SIGNOFF_ROLE) slow
 set ::env(SIGNOFF_MODE) func
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff -read_dir [pwd] constraints/func.sdc
 
 synthesize -stages $out_dir/stages
 

@@ -25,11 +25,13 @@ SYNTH_THREADS ?= 2
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(RTL_LIST) $(RTL_FILES)
+$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(RTL_LIST) $(RTL_FILES)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(LANES) $(SYNTH_THREADS) $(RTL_LIST) $(SLOW_LIBS) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@! grep -e 'SDC-002' $(SYNTH_DIR)/synth.log | grep -v -e 'tools/synth.tcl' \
+		|| { echo "synthesis: a constraint was not read (SDC-002 above)"; rm -f $@; exit 1; }
 	@grep -h -e FLOW-040 $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/results.txt
 
@@ -42,7 +44,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 sim:
 	@mkdir -p $(SIM_DIR)
 	$(SIMULATOR) sim -Itb --timescale 1ns/1ps --top $(TOP)_tb --threads 2 tb/$(TOP)_tb.sv $(RTL_FILES) \
-		$(wildcard tb/models/*.v) $(CELL_MODELS) $(SIM_RUN) +period_ns=0.952 > $(SIM_DIR)/sim.log 2>&1 \
+		$(wildcard tb/models/*.v) $(CELL_MODELS) $(SIM_RUN) +period_ns=$(CORE_PERIOD_NS) > $(SIM_DIR)/sim.log 2>&1 \
 		|| { tail -n 20 $(SIM_DIR)/sim.log; exit 1; }
 	@tail -n 3 $(SIM_DIR)/sim.log
 	@test "$$(tail -n 1 $(SIM_DIR)/sim.log)" = "BENCH PASS"
