@@ -167,9 +167,14 @@ def check_outline(settings, design, sized, lef):
     report(not missing, f"every master of the sized design has a LEF size {sorted(missing)[:3]}")
     utilization = 100.0 * area / core_area
     target = settings["target_utilization"]
-    report(abs(utilization - target) <= 1.0,
-           f"utilization after the scan swap {utilization:.2f}% (target {target:.0f}% within 1 point)",
-           name="utilization")
+    message = f"utilization after the scan swap {utilization:.2f}% (target {target:.0f}% within 1 point)"
+    if utilization > target + 1.0:
+        # a listed miss stands for a netlist smaller than the outline, never
+        # for an over-full core, which fails as a new miss
+        report(False, message + f", above {target + 1.0:.0f}%"
+               + (", which the listed miss does not cover" if "utilization" in known_misses else ""))
+    else:
+        report(utilization >= target - 1.0, message, name="utilization")
     placed_area, _ = component_area(design, lef)
     print(f"INFO  placed utilization {100.0 * placed_area / core_area:.2f}% "
           f"({placed_area:.0f} of {core_area:.0f} um2)")

@@ -170,7 +170,8 @@ floorplan_check = $(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTING
 	--chains $(FLOW_BUILD)/scan_chains.txt --known-miss $(FLOORPLAN_KNOWN_MISSES)
 
 # a turned macro, a band moved over the first VDD strap's M7 stripes, and a
-# known miss listed for a check that passes must each fail
+# known miss listed for a check that passes must each fail, and so must an
+# over-full core, above the utilization band, even with the miss listed
 selftest-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	@mkdir -p $(selftest_build)
 	sed 's/\(u_mask_ram\.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' \
@@ -180,10 +181,18 @@ selftest-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 		$(FLOW_BUILD)/6_detail_place.def > $(selftest_build)/band_on_strap.def
 	@$(call expect_failure,$(floorplan_check) $(selftest_build)/band_on_strap.def,$(selftest_build)/band_on_strap.log,band over a supply stripe)
 	@grep -q 'M7 inside a reserved band' $(selftest_build)/band_on_strap.log
+	sed 's/ SDFHx1_ASAP7_75t_L / SDFHx2_ASAP7_75t_L /' $(FLOW_BUILD)/3_scan_swap.def > $(selftest_build)/in_band.def
 	@$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) \
-		--pin-order flow/pin_order.cfg --sized $(FLOW_BUILD)/6_detail_place.def \
+		--pin-order flow/pin_order.cfg --sized $(selftest_build)/in_band.def \
 		--chains $(FLOW_BUILD)/scan_chains.txt --known-miss $(FLOORPLAN_KNOWN_MISSES) \
 		$(FLOW_BUILD)/6_detail_place.def,$(selftest_build)/miss_passes.log,known miss that passes)
+	@grep -q 'listed as a known miss but passes' $(selftest_build)/miss_passes.log
+	sed 's/ SDFHx1_ASAP7_75t_L / SDFHx4_ASAP7_75t_L /' $(FLOW_BUILD)/3_scan_swap.def > $(selftest_build)/over_full.def
+	@$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) \
+		--pin-order flow/pin_order.cfg --sized $(selftest_build)/over_full.def \
+		--chains $(FLOW_BUILD)/scan_chains.txt --known-miss $(FLOORPLAN_KNOWN_MISSES) \
+		$(FLOW_BUILD)/6_detail_place.def,$(selftest_build)/over_full.log,over-full core with the miss listed)
+	@grep -q 'which the listed miss does not cover' $(selftest_build)/over_full.log
 
 # clock gating
 # share of flip-flops behind a clock gate, by unit, on a synthesized or routed netlist
