@@ -89,3 +89,13 @@ $(VIEW_DIR)/worst_setup_SS.txt $(VIEW_DIR)/worst_hold_FF.txt: $(VIEW_DIR)/worst_
 
 .PHONY: worst-paths
 worst-paths: $(VIEW_DIR)/worst_setup_SS.txt $(VIEW_DIR)/worst_hold_FF.txt
+
+# setup endpoints of the functional mode at SS below a slack, by unit and kind
+ENDPOINT_SLACK_PS ?= 0
+.PHONY: endpoint-table
+endpoint-table: $(VIEW_DIR)/$(TOP).def $(VIEW_DIR)/$(TOP)_SS.lib scripts/failing_endpoints.tcl scripts/endpoint_kinds.py
+	ENDPOINT_OUT=$(VIEW_DIR)/endpoints_SS.tsv ENDPOINT_SLACK_PS=$(ENDPOINT_SLACK_PS) \
+		$(ROUTER) -exit scripts/failing_endpoints.tcl > $(VIEW_DIR)/endpoints_SS.log 2>&1 \
+		|| { tail -n 20 $(VIEW_DIR)/endpoints_SS.log; exit 1; }
+	$(PYTHON) scripts/endpoint_kinds.py --below $(ENDPOINT_SLACK_PS) $(VIEW_DIR)/endpoints_SS.tsv \
+		> $(VIEW_DIR)/endpoint_kinds.txt; status=$$?; cat $(VIEW_DIR)/endpoint_kinds.txt; exit $$status

@@ -127,7 +127,7 @@ expect_failure = $(1) > $(2) 2>&1; status=$$?; grep -E 'FAIL|MISMATCH|[1-9][0-9]
 
 check-selftest: selftest-layout selftest-clock-slew selftest-scan selftest-scan-verilator selftest-reset-x selftest-clock-gating \
 	selftest-floorplan selftest-abstract-drc selftest-abstract-1.0 selftest-liberty selftest-clock-figures \
-	selftest-inserted-cells selftest-scan-enable
+	selftest-inserted-cells selftest-scan-enable selftest-endpoint-kinds
 
 selftest-layout:
 	@mkdir -p $(selftest_build)
@@ -280,3 +280,12 @@ selftest-scan-enable: $(CHECK_VIEWS)/galeforce_pce_SS.spef
 	sed 's/^set shift_period .*/set shift_period 200.0/' $(SCAN_ENABLE_SDC) > $(selftest_build)/shift_short.sdc
 	@$(call expect_failure,($(call scan_enable_timing,slow,$(selftest_build)/shift_short.sdc,$(selftest_build)/scan_enable_short.txt); \
 		status=$$?; cat $(selftest_build)/scan_enable_short.log; exit $$status),$(selftest_build)/scan_enable_short.out,shift period of 200 ps)
+
+# endpoint table: the small case is grouped, and an endpoint of no known kind fails
+.PHONY: selftest-endpoint-kinds
+selftest-endpoint-kinds:
+	@mkdir -p $(selftest_build)
+	$(PYTHON) scripts/endpoint_kinds.py --below 30 tests/cases/endpoints_small.tsv
+	sed 's/u_timestamp\.mask_length\[4\]/u_ingress.beat_count[4]/; s/u_timestamp\.s1_error/u_result_fifo.depth[0]/' \
+		tests/cases/endpoints_small.tsv > $(selftest_build)/endpoints_unknown.tsv
+	@$(call expect_failure,$(PYTHON) scripts/endpoint_kinds.py --below 30 $(selftest_build)/endpoints_unknown.tsv,$(selftest_build)/endpoints_unknown.log,endpoint of no known kind)
