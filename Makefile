@@ -29,7 +29,7 @@ pdn_inputs := flow/pdn.tcl
 scan_swap_inputs := flow/scan_swap.tcl
 global_place_inputs := flow/global_place.tcl $(FLOW_SDC_INPUTS)
 scan_stitch_inputs := flow/scan_stitch.tcl
-detail_place_inputs := flow/detail_place.tcl flow/scan_enable_tree.tcl $(FLOW_SDC_INPUTS)
+detail_place_inputs := flow/detail_place.tcl flow/scan_enable_tree.tcl $(FLOW_SDC_INPUTS) $(ROUTER_HOOKS)
 
 define flow_stage
 $(FLOW_BUILD)/$(1).sha: $(if $(3),$(FLOW_BUILD)/$(3).odb) $(4) FORCE

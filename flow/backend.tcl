@@ -21,6 +21,59 @@ foreach flavor {R L SL} {
 }
 set extraction_rules [file join $platform_dir rcx_patterns.rules]
 
+# cells left with no load
+# A logic rebuild in the setup repair can leave an inverter whose output no
+# longer reaches any pin. Such cells, and drivers that only fed them, are
+# removed until none is left.
+proc remove_dead_cells {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while 1 {
+        set dead {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isFixed]} {
+                continue
+            }
+            set outputs 0
+            set loaded 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                incr outputs
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                    set loaded 1
+                }
+            }
+            if {$outputs > 0 && !$loaded} {
+                lappend dead $inst
+            }
+        }
+        if {![llength $dead]} {
+            break
+        }
+        foreach inst $dead {
+            set nets {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$iterm isOutputSignal]} {
+                    lappend nets $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            foreach net $nets {
+                if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            incr removed
+        }
+    }
+    puts "cells with no load removed: $removed"
+}
+
 proc load_corners {name} {
     global slow_libs fast_libs thread_count
     set_thread_count $thread_count

@@ -347,6 +347,7 @@ if {[info commands repair_setup_without_buffers] ne ""} {
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
+remove_dead_cells
 detailed_placement
 check_placement -verbose
 

@@ -83,6 +83,7 @@ repair_timing -setup -skip_buffering
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
+remove_dead_cells
 # cells that the repairs grew or added go onto track crossings before the
 # band check, which would otherwise meet a fixed cell grown into a band
 source [file join [file dirname [info script]] trunk_access.tcl]
