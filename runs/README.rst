@@ -3,8 +3,9 @@ Runs
 
 Each run that decided something has a record beside this table; ``eco-try``
 and the clean run stopped at commit 2231d3c are described in
-``release-1.1.rst``, the trials of release 1.2 in ``recovery-trials.rst``, and
-``baseline-1.2`` and ``release-1.2-try`` in ``release-1.2.rst``. WNS and TNS are
+``release-1.1.rst``, the trials of release 1.2 in ``recovery-trials.rst``,
+``baseline-1.2`` and ``release-1.2-try`` in ``release-1.2.rst``, and the 1.2
+layout timed at 870 ps in ``trial-1.3.rst``. WNS and TNS are
 setup figures at the slow corner in the functional mode. Figures before layout
 rest on ideal clocks and estimated wires, and every figure that involves a
 macro path rests on the typical-only SRAM views, so it is an estimate. Layout
@@ -42,4 +43,7 @@ Run                             Stage reached                WNS (ps)  TNS (ns) 
 ``release-1.2-try`` (f806842)   whole ``make signoff``       +25.4     0         +10.8   0         0      23,398 (50%)
 ``release-1.2`` (481594d)       whole ``make signoff``       +32.1     0         +11.3   0         0      23,386 (50%)
 ``release-1.2`` (481594d)       sign-off with release bars   +32.1     0         +11.3   0         0      23,386 (50%)
+``release-1.2`` at 870 ps        router's timing only         -55.1     -7.0      n/a     n/a       n/a    23,386 (50%)
+``trial-1.3`` (2f0ce85)         detailed route, ECO stage    +15.0     0         +9.7    0         0      23,860 (51%)
+``trial-1.3`` (2f0ce85)         sign-off timing and power    +25.5     0         +10.8   n/a       n/a    23,860 (51%)
 ==============================  ===========================  ========  ========  ======  ========  =====  ===================
