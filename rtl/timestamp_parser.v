@@ -88,11 +88,16 @@ module timestamp_parser (
   end
 
   // stage 1, field side: enclosing quotes, null token, position checks
+  // the token and position checks run on both readings of the field, as written
+  // and inside its quotes (one byte on, two bytes shorter), and quoted picks one
+  // last, which keeps the quote compare off the long paths
   integer field_index;
+  integer shift;
   reg        closing_quote;
   reg        quoted;
   reg [5:0]  content_length;
   reg [2:0]  token_length;
+  reg [1:0]  shifted_match;
   reg        token_match;
   reg [7:0]  content_byte;
   reg        in_content;
@@ -100,7 +105,9 @@ module timestamp_parser (
   reg        is_digit;
   reg        is_separator;
   reg [2:0]  code;
+  reg [1:0]  shifted_error;
   reg        field_error;
+  reg [319:0] shifted_digit;
   reg [159:0] digit_next;
 
   always @* begin
@@ -109,41 +116,49 @@ module timestamp_parser (
       if (length == field_index[5:0] + 6'd1 && field[8*field_index +: 8] == quote)
         closing_quote = 1'b1;
     quoted = field[7:0] == quote && length >= 6'd2 && closing_quote;
-    content_length = quoted ? length - 6'd2 : length;
 
     token_length = 3'd6;
     for (field_index = 5; field_index >= 0; field_index = field_index - 1)
       if (desc_token[8*field_index +: 8] == 8'd0)
         token_length = field_index[2:0];
-    token_match = content_length == {3'd0, token_length};
-    for (field_index = 0; field_index < 6; field_index = field_index + 1) begin
-      content_byte = quoted ? field[8*field_index+8 +: 8] : field[8*field_index +: 8];
-      if (field_index[2:0] < token_length && content_byte != desc_token[8*field_index +: 8])
-        token_match = 1'b0;
+
+    for (shift = 0; shift < 2; shift = shift + 1) begin
+      content_length = shift == 1 ? length - 6'd2 : length;
+
+      shifted_match[shift] = content_length == {3'd0, token_length};
+      for (field_index = 0; field_index < 6; field_index = field_index + 1) begin
+        content_byte = field[8*(field_index+shift) +: 8];
+        if (field_index[2:0] < token_length && content_byte != desc_token[8*field_index +: 8])
+          shifted_match[shift] = 1'b0;
+      end
+
+      // every position below the length matches its code, and no
+      // date or time position lies beyond it
+      shifted_error[shift] = content_length > mask_length;
+      for (field_index = 0; field_index < 40; field_index = field_index + 1) begin
+        if (field_index + shift == 40)
+          content_byte = 8'd0;
+        else
+          content_byte = field[8*(field_index+shift) +: 8];
+        in_content = field_index[5:0] < content_length;
+        is_quote = content_byte == quote;
+        is_digit = content_byte >= "0" && content_byte <= "9" && !is_quote;
+        is_separator = (content_byte == "-" || content_byte == "/" || content_byte == ":" || content_byte == "T" ||
+                        content_byte == " " || content_byte == ".") && !is_quote;
+        code = mask_code[3*field_index +: 3];
+        if (in_content && code == CODE_SEPARATOR && !is_separator)
+          shifted_error[shift] = 1'b1;
+        if (in_content && code != CODE_SEPARATOR && !is_digit)
+          shifted_error[shift] = 1'b1;
+        if (!in_content && field_index[5:0] < mask_length && code != CODE_SEPARATOR && code != CODE_FRACTION)
+          shifted_error[shift] = 1'b1;
+        shifted_digit[160*shift+4*field_index +: 4] = (in_content && is_digit) ? content_byte[3:0] : 4'd0;
+      end
     end
 
-    // every position below the length matches its code, and no
-    // date or time position lies beyond it
-    field_error = content_length > mask_length;
-    for (field_index = 0; field_index < 40; field_index = field_index + 1) begin
-      if (field_index == 39)
-        content_byte = quoted ? 8'd0 : field[319:312];
-      else
-        content_byte = quoted ? field[8*field_index+8 +: 8] : field[8*field_index +: 8];
-      in_content = field_index[5:0] < content_length;
-      is_quote = content_byte == quote;
-      is_digit = content_byte >= "0" && content_byte <= "9" && !is_quote;
-      is_separator = (content_byte == "-" || content_byte == "/" || content_byte == ":" || content_byte == "T" ||
-                      content_byte == " " || content_byte == ".") && !is_quote;
-      code = mask_code[3*field_index +: 3];
-      if (in_content && code == CODE_SEPARATOR && !is_separator)
-        field_error = 1'b1;
-      if (in_content && code != CODE_SEPARATOR && !is_digit)
-        field_error = 1'b1;
-      if (!in_content && field_index[5:0] < mask_length && code != CODE_SEPARATOR && code != CODE_FRACTION)
-        field_error = 1'b1;
-      digit_next[4*field_index +: 4] = (in_content && is_digit) ? content_byte[3:0] : 4'd0;
-    end
+    token_match = quoted ? shifted_match[1] : shifted_match[0];
+    field_error = quoted ? shifted_error[1] : shifted_error[0];
+    digit_next = quoted ? shifted_digit[319:160] : shifted_digit[159:0];
   end
 
   // stage 1, mask side: code positions, counts, digit weights
