@@ -185,14 +185,49 @@ module timestamp_parser (
     end
   end
 
-  wire [79:0] year_from;
+  reg  [79:0] year_from;
   wire [39:0] month_from;
   wire [39:0] day_from;
   wire [39:0] hour_from;
   wire [39:0] minute_from;
   wire [39:0] second_from;
 
-  timestamp_count_scan #(.WIDTH(2), .FROM_TOP(1)) u_year_from (.bits(year_position), .counts(year_from));
+  // year positions from each one up, counted to three as flags of at least one,
+  // two and three, because flags combine in fewer gate levels than a saturating sum
+  integer step;
+  reg [39:0] year_one;
+  reg [39:0] year_two;
+  reg [39:0] year_three;
+  reg [39:0] next_one;
+  reg [39:0] next_two;
+  reg [39:0] next_three;
+
+  always @* begin
+    year_one = year_position;
+    year_two = 40'd0;
+    year_three = 40'd0;
+    for (step = 1; step < 40; step = step * 2) begin
+      for (mask_index = 0; mask_index < 40; mask_index = mask_index + 1)
+        if (mask_index + step < 40) begin
+          next_one[mask_index] = year_one[mask_index] || year_one[mask_index+step];
+          next_two[mask_index] = year_two[mask_index] || year_two[mask_index+step] ||
+                                 (year_one[mask_index] && year_one[mask_index+step]);
+          next_three[mask_index] = year_three[mask_index] || year_three[mask_index+step] ||
+                                   (year_two[mask_index] && year_one[mask_index+step]) ||
+                                   (year_one[mask_index] && year_two[mask_index+step]);
+        end else begin
+          next_one[mask_index] = year_one[mask_index];
+          next_two[mask_index] = year_two[mask_index];
+          next_three[mask_index] = year_three[mask_index];
+        end
+      year_one = next_one;
+      year_two = next_two;
+      year_three = next_three;
+    end
+    for (mask_index = 0; mask_index < 40; mask_index = mask_index + 1)
+      year_from[2*mask_index +: 2] = {year_two[mask_index], year_three[mask_index] || (year_one[mask_index] && !year_two[mask_index])};
+  end
+
   timestamp_count_scan #(.WIDTH(1), .FROM_TOP(1)) u_month_from (.bits(month_position), .counts(month_from));
   timestamp_count_scan #(.WIDTH(1), .FROM_TOP(1)) u_day_from (.bits(day_position), .counts(day_from));
   timestamp_count_scan #(.WIDTH(1), .FROM_TOP(1)) u_hour_from (.bits(hour_position), .counts(hour_from));
