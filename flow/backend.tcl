@@ -62,11 +62,29 @@ proc remove_dead_cells {} {
                     lappend nets $net
                 }
             }
+            # a scan-enable leaf whose clock gates the tree stage moved to
+            # another leaf is held dont_touch, as is its input net, and goes
+            # too; the net keeps its hold
+            set held {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net isDoNotTouch]} {
+                    $net setDoNotTouch 0
+                    lappend held $net
+                }
+            }
+            if {[$inst isDoNotTouch]} {
+                $inst setDoNotTouch 0
+            }
             odb::dbInst_destroy $inst
             foreach net $nets {
                 if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
                     odb::dbNet_destroy $net
+                    set held [lsearch -all -inline -not -exact $held $net]
                 }
+            }
+            foreach net $held {
+                $net setDoNotTouch 1
             }
             incr removed
         }
