@@ -3,7 +3,8 @@ Galeforce-PCE integration
 
 Galeforce-PCE is a flat hard block on ASAP7 with 14 SRAM macros, placed once
 per scan pipeline, 16 times on the chip. It runs its datapath on ``core_clk``
-at 1.05 GHz and its register port on ``reg_clk`` at 200 MHz. This document
+at 1.15 GHz (870 ps) from release 1.3, at 1.05 GHz (952 ps) in releases 1.0
+to 1.2, and its register port on ``reg_clk`` at 200 MHz. This document
 gives what the chip needs to place, route, power, clock and time the copies.
 The behaviour at the ports is specified in *Galeforce-PCE interface* and the
 design behind it in *Galeforce-PCE specification*.
@@ -28,6 +29,17 @@ timing views are its own. The scan chains are ordered anew (see `Scan`_), so a
 tester's patterns must be regenerated for 1.2. What this document gives for
 1.1 at the ports and the register port holds for 1.2, and no layout figure
 here is one of 1.2.
+
+Release 1.3 is the speed grade of 1.2: ``core_clk`` runs at 870 ps at the
+same long-life grade, and the port budgets stay in absolute time (380 ps on
+the input stream, 430 ps on the output stream, 2.0 ns on the register port),
+so the chip's own launch and capture budgets do not change. Its outline, pins,
+pin order, LEF abstract, M7 bands and power grid are those of 1.0, and its
+function and cycle behaviour at every port those of 1.2, so a chip built
+around 1.2 takes 1.3 without a change of placement, routing or software. Its
+placement, clock trees, scan chains and timing views are its own, so a
+tester's patterns must be generated again for 1.3 too. The static drop is
+judged at 2.2 mW a macro, 2 mW at 1.05 GHz scaled to 1.15 GHz.
 
 Outline
 -------
@@ -235,7 +247,8 @@ a two-flop synchronizer in its own domain, and ``core_rst_n`` a second one on
 and at least 6 ``reg_clk`` cycles, with both clocks running
 (*Galeforce-PCE interface*, section Resets, which *Galeforce-PCE
 specification*, section Resets, derives). The constraints bound the delay from
-each reset port to its synchronizers to one ``core_clk`` period (952 ps) and
+each reset port to its synchronizers to one ``core_clk`` period (870 ps from
+release 1.3, 952 ps before) and
 check no hold on it, so the chip may assert and release either reset in any
 phase of either clock.
 

@@ -8,12 +8,14 @@ signed coefficients at their column's scale, and timestamp fields become signed
 counters through a four-phase register port on its own clock. This document
 gives everything that can be observed at the ports, with ``LANES`` = 2.
 
-The text holds for releases 1.0, 1.1 and 1.2. Release 1.2 is a new layout of
-the RTL of 1.1, so every rule given for 1.1 holds for 1.2 as well. Releases 1.0
-and 1.1 differ in one case only, the ``ENABLE`` bit of a ``CONTROL`` write
-served after both resets together (see `Requests after a core reset`_), and
-where a rule holds for some releases only the text names them. ``VERSION``
-reads the same in all three.
+The text holds for releases 1.0, 1.1, 1.2 and 1.3. Release 1.2 is a new layout of
+the RTL of 1.1, so every rule given for 1.1 holds for 1.2 as well. Release 1.3
+runs ``core_clk`` at 870 ps in place of 952 ps and keeps the function and the
+cycle behaviour of 1.2 at every port, so every rule given for 1.2 holds for it.
+Releases 1.0 and 1.1 differ in one case only, the ``ENABLE`` bit of a
+``CONTROL`` write served after both resets together (see `Requests after a
+core reset`_), and where a rule holds for some releases only the text names
+them. ``VERSION`` reads the same in all four.
 
 Ports
 -----
@@ -136,7 +138,8 @@ stands at every port between the pin and its flip-flop. The stream ports run on
      - in
      - 1
      -
-     - Core clock, 1.05 GHz (952 ps).
+     - Core clock, 1.15 GHz (870 ps) from release 1.3; 1.05 GHz (952 ps) in
+       releases 1.0 to 1.2.
    * - ``reg_clk``
      - in
      - 1
