@@ -43,8 +43,10 @@ hold_trunks
 # track reserve
 # Global routing keeps a share of each layer's tracks for the detailed
 # router. The lower layers carry the pin access and keep more, and M7 loses a
-# third of its tracks to the reserved bands already.
-set_global_routing_layer_adjustment M2-M5 0.15
+# third of its tracks to the reserved bands already. A reserve of 15% on M2 to
+# M5 left one gcell edge at the mask memory's pin edge one track short with
+# the 1.3 netlist, where the layers are filled to 12 to 23%, so 10% is kept.
+set_global_routing_layer_adjustment M2-M5 0.10
 set_global_routing_layer_adjustment M6-M7 0.05
 
 # global route
