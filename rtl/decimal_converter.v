@@ -403,23 +403,35 @@ module decimal_converter (
   end
 
   // stage 7: low 32 digits, kept in carry-save form
-  wire [21*107-1:0] low_rows;
-  wire [106:0]      low_sum;
-  wire [106:0]      low_carry;
+  // The high group is added once for each signed digit of 10^16, as the
+  // inverted group for a negative digit. Every row stays positive, so the
+  // sum fits 107 bits, and LOW_OFFSET, the excess of the inverted rows, is
+  // taken off with the constant row of stage 8.
+  localparam [127:0] TEN_16_PLUS = signed_digits(TEN_16, 0);
+  localparam [127:0] TEN_16_MINUS = signed_digits(TEN_16, 1);
+  localparam [127:0] LOW_OFFSET = (TEN_16_MINUS << 54) - TEN_16_MINUS;
+  localparam LOW_ROWS = 1 + ones_in(TEN_16_PLUS | TEN_16_MINUS);
+
+  wire [LOW_ROWS*107-1:0] low_rows;
+  wire [106:0]            low_sum;
+  wire [106:0]            low_carry;
 
   assign low_rows[106:0] = {53'd0, s6_group[53:0]};
 
   genvar bit_index;
   generate
     for (bit_index = 0; bit_index < 54; bit_index = bit_index + 1) begin : low_row
-      if (TEN_16[bit_index]) begin : used
-        localparam [127:0] BELOW = TEN_16 & ((128'd1 << bit_index) - 128'd1);
-        assign low_rows[107*(1+ones_in(BELOW)) +: 107] = {53'd0, s6_group[107:54]} << bit_index;
+      localparam [127:0] BELOW = (TEN_16_PLUS | TEN_16_MINUS) & ((128'd1 << bit_index) - 128'd1);
+      localparam ROW = 1 + ones_in(BELOW);
+      if (TEN_16_PLUS[bit_index]) begin : plus
+        assign low_rows[107*ROW +: 107] = {53'd0, s6_group[107:54]} << bit_index;
+      end else if (TEN_16_MINUS[bit_index]) begin : minus
+        assign low_rows[107*ROW +: 107] = {53'd0, ~s6_group[107:54]} << bit_index;
       end
     end
   endgenerate
 
-  decimal_csa_tree #(.ROWS(21), .WIDTH(107)) u_low_tree (
+  decimal_csa_tree #(.ROWS(LOW_ROWS), .WIDTH(107), .MASK(low_mask(0))) u_low_tree (
     .rows  (low_rows),
     .sum   (low_sum),
     .carry (low_carry)
@@ -446,20 +458,34 @@ module decimal_converter (
   end
 
   // stage 8: top six digits times 10^32, still carry-save
-  wire [22*128-1:0] full_rows;
-  wire [127:0]      full_sum;
-  wire [127:0]      full_carry;
+  // signed digits of 10^32 as in stage 7, the inverted rows and LOW_OFFSET
+  // corrected by one constant row modulo 2^128
+  localparam [127:0] TEN_32_PLUS = signed_digits(TEN_32, 0);
+  localparam [127:0] TEN_32_MINUS = signed_digits(TEN_32, 1);
+  localparam [127:0] FULL_CONSTANT = TEN_32_MINUS - (TEN_32_MINUS << 20) - LOW_OFFSET;
+  localparam FULL_ROWS = 3 + ones_in(TEN_32_PLUS | TEN_32_MINUS);
+
+  wire [FULL_ROWS*128-1:0] full_rows;
+  wire [127:0]             full_sum;
+  wire [127:0]             full_carry;
 
   assign full_rows[127:0] = {21'd0, s7_sum};
   assign full_rows[255:128] = {21'd0, s7_carry};
+  assign full_rows[FULL_ROWS*128-1 -: 128] = FULL_CONSTANT;
 
   generate
-    for (bit_index = 0; bit_index < 20; bit_index = bit_index + 1) begin : top_row
-      assign full_rows[128*(bit_index+2) +: 128] = s7_top[bit_index] ? TEN_32 << bit_index : 128'd0;
+    for (bit_index = 0; bit_index < 108; bit_index = bit_index + 1) begin : top_row
+      localparam [127:0] BELOW = (TEN_32_PLUS | TEN_32_MINUS) & ((128'd1 << bit_index) - 128'd1);
+      localparam ROW = 2 + ones_in(BELOW);
+      if (TEN_32_PLUS[bit_index]) begin : plus
+        assign full_rows[128*ROW +: 128] = {108'd0, s7_top} << bit_index;
+      end else if (TEN_32_MINUS[bit_index]) begin : minus
+        assign full_rows[128*ROW +: 128] = {108'd0, ~s7_top} << bit_index;
+      end
     end
   endgenerate
 
-  decimal_csa_tree #(.ROWS(22), .WIDTH(128)) u_full_tree (
+  decimal_csa_tree #(.ROWS(FULL_ROWS), .WIDTH(128), .MASK(full_mask(0))) u_full_tree (
     .rows  (full_rows),
     .sum   (full_sum),
     .carry (full_carry)
@@ -495,6 +521,60 @@ module decimal_converter (
     out_column <= s8_column;
     out_record <= s8_record;
   end
+
+  // nonadjacent signed digits of a constant, the positive (MINUS = 0) or the negative ones
+  function [127:0] signed_digits;
+    input [127:0] value;
+    input         minus;
+    reg   [128:0] rest;
+    integer position;
+    begin
+      signed_digits = 128'd0;
+      rest = {1'b0, value};
+      for (position = 0; position < 128; position = position + 1) begin
+        if (rest[0] && rest[1]) begin
+          signed_digits[position] = minus;
+          rest = rest + 129'd1;
+        end else if (rest[0]) begin
+          signed_digits[position] = !minus;
+          rest = rest - 129'd1;
+        end
+        rest = rest >> 1;
+      end
+    end
+  endfunction
+
+  // bits of the stage 7 rows that can be set
+  function [LOW_ROWS*107-1:0] low_mask;
+    input unused;
+    integer position;
+    integer row;
+    begin
+      low_mask = {{(LOW_ROWS-1)*107{1'b0}}, 53'd0, {54{1'b1}}};
+      row = 1;
+      for (position = 0; position < 54; position = position + 1)
+        if (TEN_16_PLUS[position] || TEN_16_MINUS[position]) begin
+          low_mask[107*row +: 107] = {53'd0, {54{1'b1}}} << position;
+          row = row + 1;
+        end
+    end
+  endfunction
+
+  // bits of the stage 8 rows that can be set
+  function [FULL_ROWS*128-1:0] full_mask;
+    input unused;
+    integer position;
+    integer row;
+    begin
+      full_mask = {FULL_CONSTANT, {(FULL_ROWS-3)*128{1'b0}}, {2{21'd0, {107{1'b1}}}}};
+      row = 2;
+      for (position = 0; position < 108; position = position + 1)
+        if (TEN_32_PLUS[position] || TEN_32_MINUS[position]) begin
+          full_mask[128*row +: 128] = {108'd0, {20{1'b1}}} << position;
+          row = row + 1;
+        end
+    end
+  endfunction
 
   function integer ones_in;
     input [127:0] value;

@@ -10,3 +10,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/decimal_converter.v" -match "*'text_up_t
 lint_off -rule UNUSEDSIGNAL -file "*rtl/decimal_converter.v" -match "*'text_from'*"
 // rows past a level's count are padding, and carries out of the top bit wrap
 lint_off -rule UNUSEDSIGNAL -file "*rtl/decimal_csa_tree.v"
+// the tree levels share one vector, each level reads only the one below
+lint_off -rule UNOPTFLAT -file "*rtl/decimal_csa_tree.v"
