@@ -183,6 +183,37 @@ module decimal_converter_tb;
     return make(text, precision > 40 ? 40 : precision, scale, $urandom_range(0, 3) == 0 ? "NULL" : "");
   endfunction
 
+  // 33 to 38 digits with a chosen bit of the top six digits set, the group
+  // that is added times 10^32; LOWEST keeps that bit the highest one set
+  function automatic case_t wide_case(int bit_index, bit negative, bit lowest);
+    int    top;
+    int    limit;
+    int    places;
+    int    scale;
+    string digits;
+    string text;
+    limit = (2 << bit_index) - 1 > 999999 ? 999999 : (2 << bit_index) - 1;
+    if (lowest)
+      top = $urandom_range(limit, 1 << bit_index);
+    else begin
+      top = $urandom_range(999999, 0);
+      while (top[bit_index] == 1'b0)
+        top = $urandom_range(999999, 0);
+    end
+    digits = $sformatf("%0d", top);
+    places = $urandom_range(6, digits.len());
+    while (digits.len() < places)
+      digits = {"0", digits};
+    for (int index = 0; index < 32; index++)
+      digits = {digits, 8'("0" + $urandom_range(9, 0))};
+    scale = $urandom_range(2, 0);
+    text = negative ? "-" : ($urandom_range(1, 0) != 0 ? "+" : "");
+    text = {text, digits.substr(0, digits.len() - scale - 1)};
+    if (scale != 0)
+      text = {text, ".", digits.substr(digits.len() - scale, digits.len() - 1)};
+    return make(text, 38, scale);
+  endfunction
+
   // directed cases
   initial begin
     cases.push_back(make("12345", 10, 0));
@@ -258,6 +289,9 @@ module decimal_converter_tb;
     cases.push_back(make("12", 10, 0, "", 1'b1, 1'b0));
     cases.push_back(make("\"12", 10, 0, "", 1'b0, 1'b1));
     cases.push_back(make("", 10, 0, "", 1'b0, 1'b1));
+    for (int bit_index = 0; bit_index < 20; bit_index++)
+      for (int round = 0; round < 4; round++)
+        cases.push_back(wide_case(bit_index, round[0], round[1]));
     for (int index = 0; index < 3000; index++)
       cases.push_back(random_case());
   end
@@ -315,6 +349,10 @@ module decimal_converter_tb;
       $display("ERROR %0d results for %0d fields", checked, expected.size());
       errors++;
     end
+    if (top_seen != '1) begin
+      $display("ERROR top group bits never set: %b", ~top_seen);
+      errors++;
+    end
     $display("decimal_converter_tb: %0d checked, %0d errors", checked, errors);
     for (int status = 0; status < 16; status++)
       if (tally[status] != 0)
@@ -324,6 +362,13 @@ module decimal_converter_tb;
     $display("decimal_converter_tb PASSED");
     $finish;
   end
+
+  // every bit of the top group reaches stage 8 set at least once
+  bit [19:0] top_seen = '0;
+
+  always @(posedge clk)
+    if (u_dut.valid[7])
+      top_seen <= top_seen | u_dut.s7_top;
 
   // checker, out_valid must follow in_valid by exactly nine cycles
   int       next_result = 0;

@@ -1,5 +1,6 @@
 #!/bin/sh
-# lints the decimal and timestamp lanes and runs their testbenches in Verilator
+# lints the decimal and timestamp lanes and runs their testbenches in Verilator,
+# once for each seed of SEEDS; arguments pick the units (decimal_converter, timestamp_parser)
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/lanes}
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -22,15 +23,32 @@ run() {
       echo "$bench: build failed"
       return 1
     }
-  "$build/$bench/$bench" +verilator+seed+${SEED:-1} > "$build/$bench.log" 2>&1
-  cat "$build/$bench.log"
-  grep -q "^$bench PASSED" "$build/$bench.log"
+  for seed in ${SEEDS:-${SEED:-1}}; do
+    log=$build/$bench.seed$seed.log
+    "$build/$bench/$bench" +verilator+seed+$seed > "$log" 2>&1
+    cat "$log"
+    grep -q "^$bench PASSED" "$log" || {
+      echo "$bench: seed $seed failed"
+      return 1
+    }
+  done
 }
 
+units=${*:-decimal_converter timestamp_parser}
+
 status=0
-run decimal_converter "$root/rtl/decimal_converter.v" "$root/rtl/decimal_prefix_or.v" \
-  "$root/rtl/decimal_csa_tree.v" || status=1
-run timestamp_parser "$root/rtl/timestamp_parser.v" "$root/rtl/timestamp_count_scan.v" || status=1
+for unit in $units; do
+  case $unit in
+    decimal_converter)
+      run decimal_converter "$root/rtl/decimal_converter.v" "$root/rtl/decimal_prefix_or.v" \
+        "$root/rtl/decimal_csa_tree.v" || status=1 ;;
+    timestamp_parser)
+      run timestamp_parser "$root/rtl/timestamp_parser.v" "$root/rtl/timestamp_count_scan.v" || status=1 ;;
+    *)
+      echo "no lane unit $unit"
+      status=1 ;;
+  esac
+done
 if [ $status -ne 0 ]; then
   echo "lane tests FAILED"
 fi
