@@ -83,6 +83,7 @@ congestion: $(FLOW_BUILD)/6_detail_place.odb
 	@grep -E "Total|overflow|worst slack|tns" $(FLOW_BUILD)/congestion.log | tail -n 12
 
 -include flow/backend.mk flow/handoff.mk scripts/checks.mk tools/checks.mk flow/functional_eco.mk
+-include tests/formal/formal.mk
 
 # sign-off
 # The whole chain from the checkout to GDS and the views, the sign-off command
