@@ -19,7 +19,8 @@ CHECK_MODES ?= func shift
 	check-abstract-1.0 selftest-abstract-1.0
 
 checks: check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan check-clock-gating-final \
-	check-abstract-drc check-abstract-1.0 check-liberty clock-figures check-held-enable check-scan-enable
+	check-abstract-drc check-abstract-1.0 check-liberty clock-figures check-held-enable check-scan-enable \
+	equiv-timestamp check-decimal-unit
 
 # both resets across a held CONTROL write at each of 60 offsets, a run that
 # the sign-off bench does not hold
@@ -127,7 +128,8 @@ expect_failure = $(1) > $(2) 2>&1; status=$$?; grep -E 'FAIL|MISMATCH|[1-9][0-9]
 
 check-selftest: selftest-layout selftest-clock-slew selftest-scan selftest-scan-verilator selftest-reset-x selftest-clock-gating \
 	selftest-floorplan selftest-abstract-drc selftest-abstract-1.0 selftest-liberty selftest-clock-figures \
-	selftest-inserted-cells selftest-scan-enable selftest-endpoint-kinds
+	selftest-inserted-cells selftest-scan-enable selftest-endpoint-kinds selftest-equiv-timestamp \
+	selftest-prove-decimal
 
 selftest-layout:
 	@mkdir -p $(selftest_build)
