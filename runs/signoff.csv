@@ -1,21 +1,21 @@
 name,figure,value
-galeforce_pce,bench_bytes_per_cycle,32
-galeforce_pce,bench_bytes_per_cycle_catchup,32
-galeforce_pce,bench_bytes_per_cycle_clustered,31.542
-galeforce_pce,bench_latency_cycles,20
-galeforce_pce,cell_area_um2,14321.3
-galeforce_pce,core_area_um2,46865.4
-galeforce_pce,die_area_um2,48794.6
-galeforce_pce,excepted_endpoints,217
-galeforce_pce,exceptions,9
-galeforce_pce,hold_slack_ns,0.011286
-galeforce_pce,max_delays_ns,0.952
-galeforce_pce,period_ns,0.952
-galeforce_pce,power_mw,110.512
-galeforce_pce,setup_slack_ns,0.032084
-galeforce_pce,synth_cells,79450
-galeforce_pce,timed_endpoints,84300
-galeforce_pce,wire_length_um,711720
+galeforce_pce_1_2,bench_bytes_per_cycle,32
+galeforce_pce_1_2,bench_bytes_per_cycle_catchup,32
+galeforce_pce_1_2,bench_bytes_per_cycle_clustered,31.542
+galeforce_pce_1_2,bench_latency_cycles,20
+galeforce_pce_1_2,cell_area_um2,14321.3
+galeforce_pce_1_2,core_area_um2,46865.4
+galeforce_pce_1_2,die_area_um2,48794.6
+galeforce_pce_1_2,excepted_endpoints,217
+galeforce_pce_1_2,exceptions,9
+galeforce_pce_1_2,hold_slack_ns,0.011286
+galeforce_pce_1_2,max_delays_ns,0.952
+galeforce_pce_1_2,period_ns,0.952
+galeforce_pce_1_2,power_mw,110.512
+galeforce_pce_1_2,setup_slack_ns,0.032084
+galeforce_pce_1_2,synth_cells,79450
+galeforce_pce_1_2,timed_endpoints,84300
+galeforce_pce_1_2,wire_length_um,711720
 galeforce_pce_eco,bench_bytes_per_cycle,32
 galeforce_pce_eco,bench_bytes_per_cycle_catchup,32
 galeforce_pce_eco,bench_bytes_per_cycle_clustered,31.542
