@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each row below gives a failing case that was
 shown, its severity, the change made to the plan or the reason for none, and the
 testbench run (``+test=NAME``) or flow record that covers it. The later rows
-cover the cases settled while the units were being specified, and the last two
-sections the functional ECO of release 1.1 and the new layout of release 1.2.
+cover the cases settled while the units were being specified, and the last
+sections the functional ECO of release 1.1, the new layout of release 1.2 and
+the 1.15 GHz speed grade of release 1.3.
 
 Ordinary operation
 ------------------
@@ -477,3 +478,82 @@ synthesis buffers, full adders and ``AO32`` gates (run record *Recovery trials*)
 R4: the trunk figure is 99.50%, listed. R5: the hold repair placed 4,091 delay
 cells and 81 buffers, setup at SS is +32.1 ps, and ``scan_en`` reaches every SE
 pin with 6.25 ns of setup slack at SS and 80.4 ps of hold slack at FF.
+
+Release 1.3 (1.15 GHz speed grade)
+----------------------------------
+
+Release 1.3 closes the block with ``core_clk`` at 870 ps at the same grade, as
+a drop-in for 1.2: the outline, pins, pin order, M7 bands and power grid of
+1.0, and the function and cycle behaviour of 1.2 at every port. No unit gains
+or loses a stage. Ordinary timing at 870 ps gave no case beyond the plan's own
+gap, 82 ps less period against +32.1 ps of setup in 1.2, which the trial lists
+(run record *trial-1.3*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The decimal sum stages (stage 6 to 7 and stage 7 to 8, +48.7 to +54.0
+       ps at 952 ps in 1.0, so about -30 ps at 870 ps) are carry-save trees.
+       A change that moves or alters their registers needs a proof against
+       1.2, and the bench's workload has a magnitude of 10^32 or more in only
+       19 of its 19,820 slots, so an error in the top-digit rows or the upper
+       bits of the final add is seen by at most 19 vectors.
+     - serious
+     - A unit whose registers keep their place and content is proved equal to
+       1.2 by the equivalence checker. A unit whose stored values change is
+       proved by a bounded sequential check of its outputs at the unit's
+       depth on smtbmc with z3; where that proof does not close, it is a
+       listed miss, and the unit testbench runs as a required check with
+       three seeds and directed fields of 33 to 38 digits that set each
+       top-digit bit, with both signs.
+     - ``make equiv-timestamp`` (timestamp parser, proved);
+       ``make prove-decimal`` (decimal converter, no answer at the output
+       cycle, listed); ``make check-decimal-unit``
+   * - S2
+     - The bench and gate-level runs take the period from the design file, and
+       the power check wants the workload's clock within 1% of the
+       constraints' period. The held-enable sweep, the four-state reset run
+       and its testbench had 952 ps written in, so they would have run at
+       5.25 ``core_clk`` cycles per ``reg_clk`` cycle where 1.3 runs at 5.75.
+     - serious
+     - The period is set once, in the design file. The constraints, the bench
+       script, the RTL simulation, the four-state reset run and the register
+       port's unit bench read it there, and the flow stages hash the design
+       file with the constraints.
+     - The bench banner ``core_clk 0.870 ns``; the held-enable sweep and the
+       reset X run at 0.870 ns (``make checks``)
+   * - S3
+     - Utilization is a listed miss at 46.48%. Cell growth that takes it
+       between 47% and 49% makes the listed miss pass, and growth beyond 49%
+       would hide under the row's name.
+     - minor
+     - The listed miss covers a figure below 47% only; a figure above 49%
+       fails as a new miss, with the row listed or not.
+     - Floorplan check, seen failing on an over-full copy of the sized
+       layout (``make selftest-floorplan``)
+   * - S4
+     - Limits are upper bounds, so the lock of 1.2 accepts 870 ps without
+       holding the design to it, and a macro figure of 2.2 mW cannot be set
+       under a locked 2.0 mW. Locked again, the limits make ``make signoff``
+       in a clean checkout of 1.2 fail its lock item wherever the new lock is
+       present.
+     - minor
+     - The limits are locked at 870 ps and 2.2 mW. Release 1.2 keeps its
+       figures in its record and under its own name in the record file, and
+       a rebuild of its commit passes the lock only where no lock is present.
+     - ``signoff lock``; the README's releases text
+   * - S5
+     - ``m_axis_tready`` reaches the output merger's clock-gate enable, not
+       only a register at its pin, with about +26 ps at 870 ps by estimate.
+     - minor
+     - Listed in the trial by kind. It keeps +35.8 ps in the trial, and no
+       change was needed; the port's cycle behaviour is unchanged.
+     - Trial endpoint table; sign-off ``slack``
+

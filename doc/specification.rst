@@ -7,8 +7,9 @@ pipeline. A copy takes delimited text records on a 256-bit AXI4-Stream at 32
 bytes per cycle, finds the fields, converts decimal fields into 128-bit signed
 coefficients at the column's scale and timestamp fields into signed 64-bit epoch
 microseconds, and returns up to three results per cycle. It is a flat block on
-ASAP7 at 1.05 GHz, qualified for seven years of service at high junction
-temperature, with about 50,000 instances and 14 SRAM macros.
+ASAP7 at 1.15 GHz from release 1.3 (1.05 GHz in releases 1.0 to 1.2),
+qualified for seven years of service at high junction temperature, with about
+50,000 instances and 14 SRAM macros.
 
 The behaviour at the ports, the register map and the outcome of every collision
 are given in *Galeforce-PCE interface*. This document gives the design behind
@@ -20,8 +21,11 @@ with one change to the register side, made as an ECO: a mark that the host has
 dropped its request since the core reset, taken into the core's test of a new
 request (see `Stale requests`_). Release 1.2 is a new layout of the RTL of 1.1,
 so every rule given for 1.1 holds for it, and `Floorplan`_ gives what its
-layout keeps of 1.0. Where a rule holds for some releases only the text names
-them. Netlist and layout figures are those of release 1.0.
+layout keeps of 1.0. Release 1.3 runs ``core_clk`` at 870 ps with the
+behaviour of 1.2 at every port and the same stages in every unit; `Timing`_
+gives what changed inside the units for it. Where a rule holds for some
+releases only the text names them. Netlist and layout figures are those of
+release 1.0 unless `Timing`_ names release 1.3.
 
 Design parameter
 ----------------
@@ -319,6 +323,57 @@ included) needs 8 groups for its first 4 beats and 4 groups for the other 8.
 It runs at 32 bytes per cycle only because the view catches up by two beats in
 one cycle, and the testbench runs it well past the buffer's capacity.
 
+Timing
+------
+
+``core_clk`` is set once, in the design file, at 870 ps from release 1.3.
+Setup is timed at SS (0.63 V, 100 C) with 5% OCV and the 4% aging derate,
+with 29 ps of setup and 8 ps of hold uncertainty, and hold at SS and FF. The
+port budgets stay in absolute time when the period changes, because the
+neighbours' launch and capture delays do not shrink with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Interface
+     - Budget outside the block
+     - Left inside at 870 ps
+   * - input stream (``s_axis_*``)
+     - 380 ps
+     - 490 ps
+   * - output stream (``m_axis_*``)
+     - 430 ps
+     - 440 ps
+   * - register port (``reg_*``, on ``reg_clk``)
+     - 2.0 ns
+     - 3.0 ns
+   * - crossings and asynchronous reset inputs
+     - bounded at one ``core_clk`` period, 870 ps
+     -
+
+At 870 ps the RTL of 1.2 leaves the lanes' arithmetic and the first stage of
+the lanes shortest in time. Release 1.3 changes two units, each stage doing
+the same work as before, so no unit gains or loses a stage:
+
+* ``decimal_converter``, stages 7 and 8. The high group of sixteen digits is
+  added once for each signed digit of 10^16 (11 rows, negative digits as the
+  inverted group) where 1.2 added it once for each set bit (20 rows), and the
+  top six digits once for each signed digit of 10^32 (26 rows of 20 bits)
+  where 1.2 added a row for each of their bits. The inversions' constant
+  falls into one constant row of stage 8. The carry-save tree reduces by
+  columns, counting only the bits that can be set, so stage 7 takes 5 levels
+  of full adders in place of 7, and stage 8 takes 5 in place of 7. The
+  stored sum and carry differ from those of 1.2, and their total is the
+  same.
+* ``timestamp_parser``, stage 1. The token match, the position checks and the
+  digits are formed for the field as written and for its quoted content side
+  by side, and the quote decision selects between them last. The count of
+  later year positions is formed as flags of one, two and three. Every
+  register keeps its content.
+
+Run ``release-1.3`` gives the worst paths of the final layout in its record.
+
 Memories
 --------
 
@@ -367,7 +422,8 @@ The macros have typical timing views only. Their arcs carry a 10% derate each
 way and 1.144 late at the slow corner (5% OCV compounded with 4% aging), every
 macro output is registered at once, and a path from a macro output keeps about
 70 ps of margin at the slow corner. Every figure that rests on these views is an
-estimate. Each macro is taken as 2 mW at full rate for the IR-drop analysis.
+estimate. Each macro is taken as 2 mW at full rate for the IR-drop analysis,
+and as 2.2 mW from release 1.3, the same figure scaled to 1.15 GHz.
 
 Clocks and resets
 -----------------
@@ -380,7 +436,7 @@ Clocks and resets
      - Period
      - Domain
    * - ``core_clk``
-     - 952 ps
+     - 870 ps (952 ps in releases 1.0 to 1.2)
      - the whole datapath, ``control_registers`` and ``table_loader``
    * - ``reg_clk``
      - 5 ns
@@ -850,3 +906,32 @@ files with it.
        clearing
    * - ``reset``
      - independent records of 4 to 8 fields for the reset runs
+
+The units that release 1.3 changed have checks of their own against their
+text of release 1.2 (commit 481594d), beside the top-level bench, which runs
+unchanged at 870 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Unit
+     - Check
+     - Status
+   * - ``timestamp_parser``
+     - registers keep their place and content: proved equal to 1.2 register
+       by register by the equivalence checker (``make equiv-timestamp``)
+     - proved
+   * - ``decimal_converter``
+     - stored sums differ: a bounded sequential check of the outputs at the
+       unit's depth against 1.2, on smtbmc with z3 (``make prove-decimal``),
+       with the gated stage registers modelled as registers loaded by their
+       gate's enable
+     - not closed: no answer at the output cycle within 30 minutes, a listed
+       miss, so the value path is not formally proved
+   * - ``decimal_converter``
+     - unit testbench, seeds 1 to 3, 3,153 fields a seed, among them 80
+       directed fields of 33 to 38 digits that set each bit of the top six
+       digits, with both signs (``make check-decimal-unit``)
+     - required check, passes
+
