@@ -1,4 +1,21 @@
 name,figure,value
+galeforce_pce,bench_bytes_per_cycle,32
+galeforce_pce,bench_bytes_per_cycle_catchup,32
+galeforce_pce,bench_bytes_per_cycle_clustered,31.542
+galeforce_pce,bench_latency_cycles,20
+galeforce_pce,cell_area_um2,13907.9
+galeforce_pce,core_area_um2,46865.4
+galeforce_pce,die_area_um2,48794.6
+galeforce_pce,excepted_endpoints,217
+galeforce_pce,exceptions,9
+galeforce_pce,hold_slack_ns,0.010297
+galeforce_pce,max_delays_ns,0.87
+galeforce_pce,period_ns,0.87
+galeforce_pce,power_mw,120.442
+galeforce_pce,setup_slack_ns,0.025273
+galeforce_pce,synth_cells,75709
+galeforce_pce,timed_endpoints,84356
+galeforce_pce,wire_length_um,692401
 galeforce_pce_1_2,bench_bytes_per_cycle,32
 galeforce_pce_1_2,bench_bytes_per_cycle_catchup,32
 galeforce_pce_1_2,bench_bytes_per_cycle_clustered,31.542
