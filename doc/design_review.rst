@@ -557,3 +557,16 @@ gap, 82 ps less period against +32.1 ps of setup in 1.2, which the trial lists
        change was needed; the port's cycle behaviour is unchanged.
      - Trial endpoint table; sign-off ``slack``
 
+Run ``release-1.3`` gave the figures that close or keep each row. S1: the
+timestamp parser is proved equal to 1.2 register by register; the decimal
+converter's bounded proof gives no answer at its output cycle and is listed,
+and its unit testbench passes with seeds 1 to 3 and the directed top-digit
+fields. S2: the bench, the held-enable sweep and the four-state reset run
+report ``core_clk 0.870 ns``, and the workload's power of 120.44 mW is taken at
+870 ps. S3: utilization after the scan swap is 45.60%, under the 47% that the
+listed miss covers, and the over-full copy (49.67%) fails. S4: ``signoff
+lock`` passes with the limits at 870 ps and 2.2 mW, and 1.2's figures stand
+under their own name in the record file. S5: ``m_axis_tready`` to the merger's
+clock-gate enable keeps +35.8 ps in the trial, and setup at SS is +25.3 ps on
+the release.
+

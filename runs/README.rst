@@ -56,4 +56,6 @@ Run                              Stage reached                WNS (ps)  TNS (ns)
 ``decimal-1.3-try``              global route, stopped        n/a       n/a       n/a     1         n/a    n/a
 ``decimal-1.3`` (0481c3e)        detailed route, ECO stage    +20.0     0         +8.4    0         0      22,973 (49%)
 ``decimal-1.3`` (0481c3e)        sign-off timing and power    +25.3     0         +10.3   n/a       n/a    22,973 (49%)
+``release-1.3`` (805abec)        whole ``make signoff``       +25.3     0         +10.3   0         0      22,973 (49%)
+``release-1.3`` (805abec)        sign-off with release bars   +25.3     0         +10.3   0         0      22,973 (49%)
 ===============================  ===========================  ========  ========  ======  ========  =====  =====================
