@@ -564,7 +564,7 @@ and its unit testbench passes with seeds 1 to 3 and the directed top-digit
 fields. S2: the bench, the held-enable sweep and the four-state reset run
 report ``core_clk 0.870 ns``, and the workload's power of 120.44 mW is taken at
 870 ps. S3: utilization after the scan swap is 45.60%, under the 47% that the
-listed miss covers, and the over-full copy (49.67%) fails. S4: ``signoff
+listed miss covers, and an over-full copy (49.50%) fails with the row listed. S4: ``signoff
 lock`` passes with the limits at 870 ps and 2.2 mW, and 1.2's figures stand
 under their own name in the record file. S5: ``m_axis_tready`` to the merger's
 clock-gate enable keeps +35.8 ps in the trial, and setup at SS is +25.3 ps on

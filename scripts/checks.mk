@@ -183,13 +183,15 @@ selftest-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 		$(FLOW_BUILD)/6_detail_place.def > $(selftest_build)/band_on_strap.def
 	@$(call expect_failure,$(floorplan_check) $(selftest_build)/band_on_strap.def,$(selftest_build)/band_on_strap.log,band over a supply stripe)
 	@grep -q 'M7 inside a reserved band' $(selftest_build)/band_on_strap.log
-	sed 's/ SDFHx1_ASAP7_75t_L / SDFHx2_ASAP7_75t_L /' $(FLOW_BUILD)/3_scan_swap.def > $(selftest_build)/in_band.def
+	$(PYTHON) tests/cases/utilization_copy.py --settings $(FLOW_SETTINGS) --percent 48.0 \
+		$(FLOW_BUILD)/3_scan_swap.def $(selftest_build)/in_band.def
 	@$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) \
 		--pin-order flow/pin_order.cfg --sized $(selftest_build)/in_band.def \
 		--chains $(FLOW_BUILD)/scan_chains.txt --known-miss $(FLOORPLAN_KNOWN_MISSES) \
 		$(FLOW_BUILD)/6_detail_place.def,$(selftest_build)/miss_passes.log,known miss that passes)
 	@grep -q 'listed as a known miss but passes' $(selftest_build)/miss_passes.log
-	sed 's/ SDFHx1_ASAP7_75t_L / SDFHx4_ASAP7_75t_L /' $(FLOW_BUILD)/3_scan_swap.def > $(selftest_build)/over_full.def
+	$(PYTHON) tests/cases/utilization_copy.py --settings $(FLOW_SETTINGS) --percent 49.5 \
+		$(FLOW_BUILD)/3_scan_swap.def $(selftest_build)/over_full.def
 	@$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) \
 		--pin-order flow/pin_order.cfg --sized $(selftest_build)/over_full.def \
 		--chains $(FLOW_BUILD)/scan_chains.txt --known-miss $(FLOORPLAN_KNOWN_MISSES) \
