@@ -456,6 +456,13 @@ Own checks
     Verdict: EQUIVALENT (exit 0) ...            (timestamp parser against 1.2, both jobs)
     decimal_converter_tb PASSED                 (seeds 1, 2 and 3, 3153 fields each, 0 errors)
 
+``make check-selftest`` on the same build ran its 16 targets in 7 minutes:
+each of the 27 bad inputs failed as it should, among them the over-full and
+in-band copies of the sized layout (49.50% and 48.00%), the timestamp unit
+with a wrong separator (refused with exit code 2 at ``s1_error``) and the
+decimal converter with bit 0 of 10^16 set (a counterexample at the output
+cycle in 282 s).
+
 Failed or not checked
 ---------------------
 
