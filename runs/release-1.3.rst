@@ -469,8 +469,9 @@ Failed or not checked
 * ``make prove-decimal`` gives no answer at the output cycle in 30 minutes,
   so the decimal converter's value path is not formally proved against 1.2.
   It is listed in ``signoff/pending``; the unit testbench stands in as the
-  required check. A run with a bound of three and a half hours was started
-  beside the release runs (result below).
+  required check. A run with a bound of three and a half hours, started
+  beside the release runs, still had no answer at the output cycle after two
+  hours and 10 minutes, when this record was written.
 * The trunk check fails as listed (99.347%, 99.50% in 1.2).
 * Utilization after the scan swap is 45.60%, listed, with the 1.0 outline
   kept.
