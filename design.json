@@ -26,6 +26,7 @@
     "rtl/register_port.v",
     "rtl/control_registers.v",
     "rtl/table_loader.v",
+    "rtl/spare_group.v",
     "rtl/galeforce_pce.v"
   ],
   "inc": [],

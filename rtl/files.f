@@ -23,4 +23,5 @@ rtl/output_merger.v
 rtl/register_port.v
 rtl/control_registers.v
 rtl/table_loader.v
+rtl/spare_group.v
 rtl/galeforce_pce.v

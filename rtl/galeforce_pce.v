@@ -560,6 +560,61 @@ module galeforce_pce #(
         .mask_rdata   (format_mask)
     );
 
+    // spare cell groups for metal-only changes
+    // The floorplan places them on a grid over the standard-cell area, with
+    // more in the south band and beside the scheduler and the output merger;
+    // the groups beside the register port also carry reg_clk flip-flops.
+    spare_group u_spare_0 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_1 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_2 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_3 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_4 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_5 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_6 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_7 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_8 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_9 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_10 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_11 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_12 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_13 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_14 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_15 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_16 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_17 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_18 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_19 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_20 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_21 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_22 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_23 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_24 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_25 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_26 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_27 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_28 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_29 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_30 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_31 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_32 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_33 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_34 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_35 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_36 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_37 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_38 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_39 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group #(.REG_CLK_FLOPS(2)) u_spare_40 (.core_clk(core_clk), .reg_clk(reg_clk));
+    spare_group #(.REG_CLK_FLOPS(2)) u_spare_41 (.core_clk(core_clk), .reg_clk(reg_clk));
+    spare_group u_spare_42 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_43 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_44 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_45 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_46 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_47 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_48 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_49 (.core_clk(core_clk), .reg_clk(1'b0));
+
     // scan chains are stitched after placement
     assign scan_out = 16'd0;
 

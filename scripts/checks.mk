@@ -94,19 +94,9 @@ CLOCK_SLEW_DEF=$(1) CLOCK_SLEW_SPEF=$(2) CLOCK_SLEW_SPEF_FF=$(3) $(if $(4),CLOCK
 	status=$$?; grep -E '^(clock_slew|  |PASS|FAIL)' $(7); exit $$status
 endef
 
-# cell models for netlist runs
-# The kit models only the RVT cells, so the LVT and SLVT twins are renamed copies. Flip-flop and latch
-# outputs get 20 ps so that a zero-delay clock tree cannot race the data behind it.
-kit_cell_models := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
-	AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
-
-$(CHECKS_BUILD)/cells/asap7_cells.v: scripts/checks.mk
-	@mkdir -p $(@D)
-	for flavour in R L SL; do \
-		sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #(0.02) (\2, /' \
-			$(kit_cell_models) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v || exit 1; \
-	done > $@.new
-	mv $@.new $@
+# cell models for netlist runs, all three flavours
+$(CHECKS_BUILD)/cells/asap7_cells.v: scripts/cell_models.sh
+	scripts/cell_models.sh $@
 
 # scan shift: netlist, work folder
 define scan_shift

@@ -7,7 +7,9 @@ build=${BENCH_BUILD:-build/bench}
 design_json=${BENCH_DESIGN:-design.json}
 # the core_clk period is the design file's, as the sign-off bench runs take it
 period_ns=$(python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk"))' "$design_json") || { echo "no core_clk period in $design_json"; exit 1; }
-cell_model=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# the kit cells of the RTL: clock gates and the spare groups
+cell_model=$build/cells/asap7_cells.v
+scripts/cell_models.sh "$cell_model" || exit 1
 
 # the runs are the bench plusargs of the design file, or BENCH_PLUSARGS for one other run
 if [ -n "${BENCH_PLUSARGS:-}" ]; then
