@@ -46,6 +46,15 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Every cell of the spare groups stays, with its tie nets, although no output is read.
+set spares [get_cells -hierarchical u_spare_*]
+if {[llength $spares] == 0} {
+    error "synthesis: no spare groups found"
+}
+set_dont_touch $spares
+set spare_cells [get_cells -hierarchical -filter {full_name =~ u_spare_*/*}]
+set_dont_touch $spare_cells
+
 # functional constraints at the slow corner
 set ::env(SIGNOFF_ROLE) slow
 set ::env(SIGNOFF_MODE) func

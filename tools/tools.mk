@@ -38,11 +38,12 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(RTL_LIST) $
 # simulation, four-state, one run of the testbench on the RTL
 SIM_DIR ?= build/sim
 SIM_RUN ?= +test=workload +case=workload
-CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS := $(SIM_DIR)/cells/asap7_cells.v
 
 .PHONY: sim
 sim:
 	@mkdir -p $(SIM_DIR)
+	scripts/cell_models.sh $(CELL_MODELS)
 	$(SIMULATOR) sim -Itb --timescale 1ns/1ps --top $(TOP)_tb --threads 2 tb/$(TOP)_tb.sv $(RTL_FILES) \
 		$(wildcard tb/models/*.v) $(CELL_MODELS) $(SIM_RUN) +period_ns=$(CORE_PERIOD_NS) > $(SIM_DIR)/sim.log 2>&1 \
 		|| { tail -n 20 $(SIM_DIR)/sim.log; exit 1; }
