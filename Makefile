@@ -27,7 +27,7 @@ floorplan_inputs := $(FLOW_NETLIST) flow/floorplan.tcl flow/macros.tcl flow/rese
 	flow/tapcells.tcl flow/pins.tcl flow/pin_order.cfg
 pdn_inputs := flow/pdn.tcl
 scan_swap_inputs := flow/scan_swap.tcl
-global_place_inputs := flow/global_place.tcl $(FLOW_SDC_INPUTS)
+global_place_inputs := flow/global_place.tcl flow/spare_place.tcl $(FLOW_SDC_INPUTS)
 scan_stitch_inputs := flow/scan_stitch.tcl
 detail_place_inputs := flow/detail_place.tcl flow/scan_enable_tree.tcl $(FLOW_SDC_INPUTS) $(ROUTER_HOOKS)
 

@@ -32,7 +32,8 @@ proc remove_dead_cells {} {
         set dead {}
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isFixed]} {
+            if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isFixed]
+                    || [regexp $::spare_pattern [$inst getName]]} {
                 continue
             }
             set outputs 0

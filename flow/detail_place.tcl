@@ -45,7 +45,7 @@ proc output_slew {net} {
 set sized 0
 foreach inst [$block getInsts] {
     set index [lsearch -exact $flop_sizes [[$inst getMaster] getName]]
-    if {$index < 0 || $index == [llength $flop_sizes] - 1} {
+    if {$index < 0 || $index == [llength $flop_sizes] - 1 || [regexp $spare_pattern [$inst getName]]} {
         continue
     }
     set net [[$inst findITerm QN] getNet]

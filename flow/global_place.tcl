@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 3_scan_swap
 read_constraints
+source [file join [file dirname [info script]] spare_place.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # placement is driven by routability alone: timing-driven placement added

@@ -140,6 +140,31 @@ set flop_sizes {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_
 set first_stage_pattern {(^|[./])stage1_reg}
 set scan_clock_ports {core_clk reg_clk}
 
+# spare cell groups
+# A grid of 8 by 5 groups over the core (33.3 by 35.2 um), whose squares leave
+# no point more than 24.2 um from a group, and ten more where later fixes are
+# likeliest: the south band of the register port, control registers and table
+# loader, the scheduler and the output merger. Those ten stand at places read
+# from the release 1.3 placement by unit (die coordinates in um). A point that
+# falls on a macro or its halo moves to the nearest free rows.
+set spare_pattern {^u_spare_[0-9]+[./]}
+set spare_columns 8
+set spare_rows 5
+set spare_extra {
+    {u_spare_40  68.0  37.0 "register port, west"}
+    {u_spare_41 100.0  36.0 "register port, east"}
+    {u_spare_42 102.0  66.0 "control registers"}
+    {u_spare_43 101.0 104.0 "table loader"}
+    {u_spare_44 135.3  37.4 "scheduler"}
+    {u_spare_45 168.6  37.4 "scheduler"}
+    {u_spare_46 135.3  72.6 "scheduler"}
+    {u_spare_47 262.0  37.4 "output merger"}
+    {u_spare_48 262.0  90.2 "output merger"}
+    {u_spare_49 262.0 143.0 "output merger"}
+}
+# widest row of a group's block
+set spare_row_width 3.4
+
 # placement
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* DLL*}
