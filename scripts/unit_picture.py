@@ -18,12 +18,17 @@ PALETTE = [
 UNPLACED_COLOUR = (200, 200, 200)
 BACKGROUND = (255, 255, 255)
 OUTLINE = (0, 0, 0)
+SPARE_UNIT = "spare groups"
+SPARE_COLOUR = (0, 0, 0)
+SPARE_RING_UM = 5.0
 
 
 def unit_of(name):
     parts = re.split(r"[./]", name.replace("\\", ""))
     if len(parts) < 2:
         return None
+    if re.fullmatch(r"u_spare_[0-9]+", parts[0]):
+        return SPARE_UNIT
     if parts[0].startswith("lane_") and len(parts) > 2:
         return f"{parts[0]}.{parts[1]}"
     return parts[0]
@@ -46,7 +51,7 @@ def assign_units(design, fanout_limit):
             continue
         for cell in cells:
             neighbours[cell].extend(cells)
-    queue = deque(units)
+    queue = deque(name for name, unit in units.items() if unit != SPARE_UNIT)
     while queue:
         cell = queue.popleft()
         for other in neighbours[cell]:
@@ -94,7 +99,8 @@ def main():
     if not named:
         print("unit_picture: no cell carries a unit name")
         return 2
-    colours = {unit: PALETTE[index % len(PALETTE)] for index, unit in enumerate(named)}
+    colours = {unit: PALETTE[index % len(PALETTE)] for index, unit in enumerate(u for u in named if u != SPARE_UNIT)}
+    colours[SPARE_UNIT] = SPARE_COLOUR
 
     micron = design.units
     x0, y0, x1, y1 = design.die
@@ -116,6 +122,7 @@ def main():
 
     area = defaultdict(float)
     cells = defaultdict(int)
+    spare_boxes = {}
     missing = []
     macros = []
     for name, component in design.components.items():
@@ -135,6 +142,10 @@ def main():
             macros.append((rect, colours.get(unit, UNPLACED_COLOUR)))
             continue
         fill(rect, colours.get(unit, UNPLACED_COLOUR))
+        if unit == SPARE_UNIT:
+            group = re.split(r"[./]", name.replace("\\", ""))[0]
+            box = spare_boxes.get(group, rect)
+            spare_boxes[group] = (min(box[0], rect[0]), min(box[1], rect[1]), max(box[2], rect[2]), max(box[3], rect[3]))
         key = unit or "(none: taps, ties, fill)"
         area[key] += size_x * size_y
         cells[key] += 1
@@ -143,6 +154,20 @@ def main():
         return 2
     for rect, colour in macros:
         fill(rect, tuple(channel // 2 + 64 for channel in colour), outline=True)
+    # each spare group marked by a square ring around it, two pixels wide
+    def ring(middle_x, middle_y, half):
+        left = int((middle_x - half - x0) / micron * args.scale)
+        right = int((middle_x + half - x0) / micron * args.scale)
+        bottom = int((middle_y - half - y0) / micron * args.scale)
+        top = int((middle_y + half - y0) / micron * args.scale)
+        for y in range(max(bottom, 0), min(top + 1, height)):
+            for x in range(max(left, 0), min(right + 1, width)):
+                if min(x - left, right - x, y - bottom, top - y) < 2:
+                    offset = ((height - 1 - y) * width + x) * 3
+                    pixels[offset:offset + 3] = bytes(SPARE_COLOUR)
+
+    for box in spare_boxes.values():
+        ring((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, SPARE_RING_UM * micron)
     write_png(args.png, width, height, pixels)
 
     with open(args.legend, "w") as handle:
