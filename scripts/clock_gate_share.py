@@ -220,10 +220,19 @@ def is_output(cell, pin):
     return pin.endswith("_out")
 
 
+# the spare groups' flip-flops hang on the ungated root by design, so that
+# taking one into use adds no leaf to the tree; the share is also given
+# without them
+SPARE = re.compile(r"u_spare_[0-9]+$")
+SPARE_UNIT = "spare groups"
+
+
 def unit_of(instance, by_kind):
     parts = instance.lstrip("\\").split(".")
     if len(parts) == 1:
         return "(top)"
+    if SPARE.match(parts[0]):
+        return SPARE_UNIT
     depth = 0
     while depth < len(parts) - 2 and not parts[depth].startswith("u_"):
         depth += 1
@@ -356,6 +365,11 @@ def main():
     total = sum(flops.values())
     total_gated = sum(gated.values())
     print(f"{'total':28} {total:7d} {total_gated:7d} {100.0 * total_gated / total:7.1f}% {sum(gates.values()):6d}")
+    functional = total - flops[SPARE_UNIT]
+    functional_gated = total_gated - gated[SPARE_UNIT]
+    if functional:
+        print(f"{'total, spare groups apart':28} {functional:7d} {functional_gated:7d} "
+              f"{100.0 * functional_gated / functional:7.1f}% {sum(gates.values()):6d}")
     print(f"latches not counted: {latches}")
     for instance in ungated[:args.list]:
         print(f"  ungated {instance}")
