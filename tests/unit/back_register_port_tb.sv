@@ -30,6 +30,7 @@ module back_register_port_tb;
     wire         core_reset_n;
     wire         reg_reset_n;
     wire         request_level;
+    wire         request_dropped;
     wire         request_we;
     wire [11:0]  request_addr;
     wire [31:0]  request_wdata;
@@ -96,21 +97,22 @@ module back_register_port_tb;
     );
 
     register_port u_register_port (
-        .clk            (reg_clk),
-        .rst_n          (reg_reset_n),
-        .core_raw_rst_n (core_rst_n),
-        .reg_req        (reg_req),
-        .reg_we         (reg_we),
-        .reg_addr       (reg_addr),
-        .reg_wdata      (reg_wdata),
-        .reg_ack        (reg_ack),
-        .reg_rdata      (reg_rdata),
-        .request_level  (request_level),
-        .request_we     (request_we),
-        .request_addr   (request_addr),
-        .request_wdata  (request_wdata),
-        .ack_level      (ack_level),
-        .read_data      (read_data)
+        .clk             (reg_clk),
+        .rst_n           (reg_reset_n),
+        .core_raw_rst_n  (core_rst_n),
+        .reg_req         (reg_req),
+        .reg_we          (reg_we),
+        .reg_addr        (reg_addr),
+        .reg_wdata       (reg_wdata),
+        .reg_ack         (reg_ack),
+        .reg_rdata       (reg_rdata),
+        .request_level   (request_level),
+        .request_dropped (request_dropped),
+        .request_we      (request_we),
+        .request_addr    (request_addr),
+        .request_wdata   (request_wdata),
+        .ack_level       (ack_level),
+        .read_data       (read_data)
     );
 
     control_registers #(
@@ -119,6 +121,7 @@ module back_register_port_tb;
         .clk              (core_clk),
         .rst_n            (core_reset_n),
         .request_level    (request_level),
+        .request_dropped  (request_dropped),
         .request_we       (request_we),
         .request_addr     (request_addr),
         .request_wdata    (request_wdata),
