@@ -22,7 +22,7 @@ rtl="$root/rtl/stream_ingress.v $root/rtl/beat_buffer.v $root/rtl/byte_classifie
 
 lint() {
   verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --default-language 1364-2005 \
-    --top-module "$1" -y "$root/rtl" $search "$work/cells.vlt" -v "$cells" $2
+    --top-module "$1" -y "$root/rtl" $search "$root/tests/unit/front.vlt" "$work/cells.vlt" -v "$cells" $2
 }
 
 lint stream_ingress "$root/rtl/stream_ingress.v"
