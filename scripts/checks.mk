@@ -20,7 +20,7 @@ CHECK_MODES ?= func shift
 
 checks: check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan check-clock-gating-final \
 	check-abstract-drc check-abstract-1.0 check-liberty clock-figures check-held-enable check-scan-enable \
-	equiv-timestamp check-decimal-unit
+	equiv-timestamp check-decimal-unit check-unit-benches
 
 # both resets across a held CONTROL write at each of 60 offsets, a run that
 # the sign-off bench does not hold
@@ -293,3 +293,30 @@ selftest-endpoint-kinds:
 	sed 's/u_timestamp\.mask_length\[4\]/u_ingress.beat_count[4]/; s/u_timestamp\.s1_error/u_result_fifo.depth[0]/' \
 		tests/cases/endpoints_small.tsv > $(selftest_build)/endpoints_unknown.tsv
 	@$(call expect_failure,$(PYTHON) scripts/endpoint_kinds.py --below 30 $(selftest_build)/endpoints_unknown.tsv,$(selftest_build)/endpoints_unknown.log,endpoint of no known kind)
+
+# unit testbenches
+# The front and back units and the timestamp lane run here, and the decimal
+# lane in check-decimal-unit, taken as a prerequisite so that a make that asks
+# for both runs it once. Every script builds with two threads. A run still
+# going after UNIT_TIMEOUT seconds is stopped and fails.
+.PHONY: check-unit-benches check-unit-front check-unit-back check-unit-timestamp
+UNIT_BUILD := $(CURDIR)/build/unit
+UNIT_TIMEOUT ?= 900
+
+# script with its settings, log, pattern of a passed bench, number of benches
+unit_benches = mkdir -p $(UNIT_BUILD) && timeout $(UNIT_TIMEOUT) env $(1) > $(2) 2>&1; status=$$?; \
+	grep -v '^- ' $(2); passed=$$(grep -c -E '$(3)' $(2)); \
+	if [ $$status -ne 0 ] || [ $$passed -ne $(4) ]; then \
+		echo "FAIL $(notdir $(2:.log=)) benches: status $$status, $$passed of $(4) passed, see $(2)"; exit 1; fi
+
+check-unit-benches: check-unit-front check-unit-back check-unit-timestamp check-decimal-unit
+	@echo "unit benches: front, back, timestamp and decimal passed"
+
+check-unit-front:
+	@$(call unit_benches,FRONT_BUILD=$(UNIT_BUILD)/front tests/unit/run_front.sh,$(UNIT_BUILD)/front.log, PASSED$$,5)
+
+check-unit-back:
+	@$(call unit_benches,BUILD_DIR=$(UNIT_BUILD)/back tests/unit/run_back.sh,$(UNIT_BUILD)/back.log,^PASS back_,4)
+
+check-unit-timestamp:
+	@$(call unit_benches,BUILD_DIR=$(UNIT_BUILD)/lanes tests/unit/run_lanes.sh timestamp_parser,$(UNIT_BUILD)/timestamp.log,^timestamp_parser_tb PASSED,1)
