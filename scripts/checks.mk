@@ -129,7 +129,7 @@ expect_failure = $(1) > $(2) 2>&1; status=$$?; grep -E 'FAIL|MISMATCH|[1-9][0-9]
 check-selftest: selftest-layout selftest-clock-slew selftest-scan selftest-scan-verilator selftest-reset-x selftest-clock-gating \
 	selftest-floorplan selftest-abstract-drc selftest-abstract-1.0 selftest-liberty selftest-clock-figures \
 	selftest-inserted-cells selftest-scan-enable selftest-endpoint-kinds selftest-equiv-timestamp \
-	selftest-prove-decimal
+	selftest-prove-decimal selftest-unit-back
 
 selftest-layout:
 	@mkdir -p $(selftest_build)
@@ -299,7 +299,7 @@ selftest-endpoint-kinds:
 # lane in check-decimal-unit, taken as a prerequisite so that a make that asks
 # for both runs it once. Every script builds with two threads. A run still
 # going after UNIT_TIMEOUT seconds is stopped and fails.
-.PHONY: check-unit-benches check-unit-front check-unit-back check-unit-timestamp
+.PHONY: check-unit-benches check-unit-front check-unit-back check-unit-timestamp selftest-unit-back
 UNIT_BUILD := $(CURDIR)/build/unit
 UNIT_TIMEOUT ?= 900
 
@@ -320,3 +320,22 @@ check-unit-back:
 
 check-unit-timestamp:
 	@$(call unit_benches,BUILD_DIR=$(UNIT_BUILD)/lanes tests/unit/run_lanes.sh timestamp_parser,$(UNIT_BUILD)/timestamp.log,^timestamp_parser_tb PASSED,1)
+
+# the control registers taking the request mark inverted must fail the
+# register port bench, while the other three back benches still pass
+unit_selftest := $(selftest_build)/unit_back
+
+selftest-unit-back:
+	rm -rf $(unit_selftest)
+	mkdir -p $(unit_selftest)
+	cp -r rtl $(unit_selftest)/rtl
+	sed 's/~(request_fresh & request_dropped)/~(request_fresh \& ~request_dropped)/' rtl/control_registers.v \
+		> $(unit_selftest)/rtl/control_registers.v
+	@test "$$(diff rtl/control_registers.v $(unit_selftest)/rtl/control_registers.v | grep -c '^>')" = 1 \
+		|| { echo "selftest: the mark was not inverted in exactly one line"; exit 1; }
+	@$(call expect_failure,timeout $(UNIT_TIMEOUT) env RTL_DIR=$(CURDIR)/$(unit_selftest)/rtl BUILD_DIR=$(CURDIR)/$(unit_selftest)/obj \
+		tests/unit/run_back.sh,$(unit_selftest)/run.log,request mark inverted)
+	@grep -q '^FAIL back_register_port_tb: [0-9]* errors' $(unit_selftest)/run.log \
+		|| { echo "selftest: the register port bench did not report the errors"; exit 1; }
+	@test "$$(grep -c -E '^PASS back_(clock_gate|result_fifo|output_merger)_tb' $(unit_selftest)/run.log)" = 3 \
+		|| { echo "selftest: a back bench that the change does not reach failed"; exit 1; }

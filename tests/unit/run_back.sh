@@ -3,9 +3,11 @@ set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_back}
+# a self-test points RTL_DIR at a broken copy
+rtl=${RTL_DIR:-$root/rtl}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 models="$root/tb/models/fakeram7_64x256.v $root/tb/models/fakeram_256x64.v $root/tb/models/fakeram_256x128.v $root/tb/models/fakeregfile_128x64.v"
-common="$root/rtl/clock_gate.v $root/rtl/synchronizer.v $root/rtl/reset_synchronizer.v $root/rtl/sram_64x256.v $root/rtl/sram_256x64.v $root/rtl/sram_256x128.v $root/rtl/fifo_ram_128x64.v"
+common="$rtl/clock_gate.v $rtl/synchronizer.v $rtl/reset_synchronizer.v $rtl/sram_64x256.v $rtl/sram_256x64.v $rtl/sram_256x128.v $rtl/fifo_ram_128x64.v"
 seed=${SEED:-1}
 # the core_clk period is the design file's
 period_ns=$(python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk"))' "$root/design.json") \
@@ -31,7 +33,7 @@ run_bench() {
 
 status=0
 run_bench back_clock_gate_tb || status=1
-run_bench back_register_port_tb "$root/rtl/register_port.v" "$root/rtl/control_registers.v" "$root/rtl/table_loader.v" || status=1
-run_bench back_result_fifo_tb "$root/rtl/result_fifo.v" || status=1
-run_bench back_output_merger_tb "$root/rtl/output_merger.v" || status=1
+run_bench back_register_port_tb "$rtl/register_port.v" "$rtl/control_registers.v" "$rtl/table_loader.v" || status=1
+run_bench back_result_fifo_tb "$rtl/result_fifo.v" || status=1
+run_bench back_output_merger_tb "$rtl/output_merger.v" || status=1
 exit $status
