@@ -8,7 +8,8 @@ SCAN_NETLIST ?= $(CHECK_VIEWS)/galeforce_pce.v
 CHECK_SEED ?= 1
 RESET_X_RTL ?= rtl/files.f
 RESET_X_MODELS ?= tb/models/*.v
-check_clock_gate_model := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# the RTL's kit cells (clock gates and spare groups), all three flavours
+check_clock_gate_model := $(CHECKS_BUILD)/cells/asap7_cells.v
 check_netlist_models := tb/models/*.v $(CHECKS_BUILD)/cells/asap7_cells.v
 
 .PHONY: check-reset-x check-reset-x-rtl check-reset-x-netlist check-scan selftest-reset-x selftest-scan
@@ -22,7 +23,7 @@ mkdir -p $(dir $(1)); \
 	status=$$?; grep -v -e '^\s*$$' -e 'warning' $(1) | tail -n 12; exit $$status
 endef
 
-check-reset-x-rtl:
+check-reset-x-rtl: $(CHECKS_BUILD)/cells/asap7_cells.v
 	$(call reset_x,$(CHECKS_BUILD)/reset_x/rtl.log,-f $(RESET_X_RTL) $(RESET_X_MODELS) $(check_clock_gate_model))
 
 check-reset-x-netlist: $(CHECKS_BUILD)/cells/asap7_cells.v
@@ -40,7 +41,7 @@ check-scan: $(CHECKS_BUILD)/cells/asap7_cells.v
 	$(call scan_shift_simulator,$(SCAN_NETLIST),$(CHECKS_BUILD)/scan)
 
 # bad inputs
-selftest-reset-x:
+selftest-reset-x: $(CHECKS_BUILD)/cells/asap7_cells.v
 	@mkdir -p $(CHECKS_BUILD)/selftest
 	$(call reset_x,$(CHECKS_BUILD)/selftest/reset_x.log,-f rtl/files.f tb/models/*.v $(check_clock_gate_model))
 	@$(call expect_failure,($(call reset_x,$(CHECKS_BUILD)/selftest/skip_reset_detail.log,-f rtl/files.f tb/models/*.v $(check_clock_gate_model),+define+SKIP_RESET)),$(CHECKS_BUILD)/selftest/skip_reset.log,reset skipped)
