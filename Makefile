@@ -82,6 +82,13 @@ congestion: $(FLOW_BUILD)/6_detail_place.odb
 	$(ROUTER) -exit flow/congestion.tcl > $(FLOW_BUILD)/congestion.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/congestion.log; exit 1; }
 	@grep -E "Total|overflow|worst slack|tns" $(FLOW_BUILD)/congestion.log | tail -n 12
 
+# density and worst setup slack beside each spare group, from a trial global route
+.PHONY: spare-surroundings
+spare-surroundings: $(FLOW_BUILD)/6_detail_place.odb
+	$(ROUTER) -exit scripts/spare_surroundings.tcl > $(FLOW_BUILD)/spare_surroundings.log 2>&1 \
+		|| { tail -n 30 $(FLOW_BUILD)/spare_surroundings.log; exit 1; }
+	@sed -n '/^group /,$$p' $(FLOW_BUILD)/spare_surroundings.log
+
 -include flow/backend.mk flow/handoff.mk scripts/checks.mk tools/checks.mk flow/functional_eco.mk tools/unit_equiv.mk
 -include tests/formal/formal.mk
 

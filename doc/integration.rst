@@ -367,6 +367,44 @@ each clock captures alone, hold across the two clocks into the core's access
 registers and the request synchronizer is excepted in the shift mode, as
 before. ``make check-scan-enable`` reports the worst SE pin at each corner.
 
+Metal-only changes
+------------------
+
+From release 1.4 the block carries 50 spare groups (*Galeforce-PCE
+specification*, section Spare cells), so that a fix found after the chip's
+base layers are made can be built in metal. Each group holds two scan
+flip-flops on ``core_clk`` (two more on ``reg_clk`` in ``u_spare_40`` and
+``u_spare_41``, beside the register port), inverters and buffers of two
+drives, a two-input NAND and NOR, a four-input AND-OR-invert and OR-AND-invert,
+an exclusive OR, and one tie-low and one tie-high cell. The hand-off set lists
+every spare cell with its group, cell type, location, clock and chain place
+(``galeforce_pce.spares.txt``, see `Views`_).
+
+A metal-only change may alter the signal wiring on M2 to M7 and the vias V1
+to V6 that join it to the cells' M1 pins. It must keep everything below: every
+cell and every fill, decap and tap cell in its place and orientation, the
+cells' own M1, and the M1 and M2 followpins. It must also keep the block's
+outline, pins and pin order, the supply straps on M5 to M9, and the M7 bands
+reserved for the chip, so that the LEF abstract does not change.
+
+A spare gate is taken into use by moving its inputs from the group's tie net
+to the new drivers and giving its output its loads. A spare flip-flop keeps
+its clock pin, its SE on the scan-enable tree and its place in the chain:
+only its D moves from the tie net to the new logic, and its output QN, which
+already drives the next register's scan input, gains the functional loads.
+The output is inverted, as every scan output of the block is. A ``reg_clk``
+spare stands in the ``reg_clk`` section of its chain ahead of the lockup
+latch, so a change of 1.1's kind needs no new latch. A change that reroutes
+nets must not shorten the chains' shift hops below their hold: the hold
+cells on them are cells of the base layers and stay in place.
+
+Such a change is signed off against the release's routed database with the
+sign-off command's frozen-layout item: ``[frozen]`` with ``start`` set to the
+release's database, ``keep`` naming ``base_layers`` (the same cells in the
+same places, fill included), ``pins`` and ``outline``, and the used spares,
+whose connections change, named as exceptions with their reason. A change
+that needs a cell in a place where no spare stands is not metal-only.
+
 Views
 -----
 

@@ -868,6 +868,119 @@ chains are stitched again once the clock tree is built, in the order of the
 tree's branches, so that each chain walks neighbouring leaves (*Galeforce-PCE
 integration*, section Scan).
 
+Spare cells
+-----------
+
+From release 1.4 the block carries spare cells, so that a fix found after the
+chip's base layers are made can be built in metal alone. Releases 1.0 to 1.3
+have none: a change the size of 1.1's (three flip-flops and 14 gates, 29 cells
+with their buffers) would have needed new base layers for the whole chip.
+
+A spare group is the module ``spare_group``, which instantiates kit cells by
+name as ``clock_gate`` does, and the top level holds 50 of them,
+``u_spare_0`` to ``u_spare_49``. Synthesis keeps every cell of every group,
+so the netlist, the equivalence checks and the layout see the same cells under
+the same names. Every gate input is tied to the group's own tie-low or
+tie-high cell, and every output is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Cell
+     - Per group
+     - Connection
+   * - ``SDFHx1_ASAP7_75t_L`` (``DFFHQNx1`` in the RTL, given its scan
+       twin by the scan swap)
+     - 2
+     - ``core_clk`` root, D on the tie-low cell, SE on the scan-enable tree,
+       in a chain
+   * - the same, on ``reg_clk`` (``u_spare_40`` and ``u_spare_41`` only)
+     - 2
+     - ``reg_clk`` root, in the ``reg_clk`` section of its chain
+   * - ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``
+     - 1 each
+     - input on the tie-low cell
+   * - ``NAND2x1``, ``AOI22x1``
+     - 1 each
+     - inputs on the tie-high cell
+   * - ``NOR2x1``, ``OAI22x1``, ``XOR2x1``
+     - 1 each
+     - inputs on the tie-low cell
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the group's ties, themselves spare constants
+
+All cells are of the LVT flavour, the flavour of the design's registers. A
+group holds 13 cells, 1.73 um2 (the two ``reg_clk`` groups 15 cells,
+2.46 um2); the 50 groups hold 654 cells and 104 flip-flops (100 on
+``core_clk``, 4 on ``reg_clk``), 88.2 um2.
+
+The spare flip-flops are clocked from the roots of the trees, not behind a
+clock gate, so that no register of the layout is unclocked in timing and a
+change that takes one into use adds no leaf to a tree. The clock-gating share
+(see `Clock gating`_) counts them as ungated registers and is also given
+without them: 90.6% of 16,135 flip-flops with them, 91.2% of 16,031 without,
+the share of release 1.3.
+
+The spare flip-flops are scan flip-flops in the chains like every other, with
+only D tied. The scripts that stitch and order the chains take every scan
+flip-flop, a flip-flop with SE tied would load its tied D in shift and break
+its chain, and one outside the chains would need its SE, a chain place and,
+on ``reg_clk``, a lockup latch at the time of the change, which metal cannot
+give. The 16 chains stay balanced with the spares counted, and the four
+``reg_clk`` spares join the ``reg_clk`` section of their chain ahead of its
+lockup latch. Taking a spare flip-flop into use then changes only its D and
+its output wiring.
+
+The groups are placed by the floorplan script, found by name, after the
+macros, the grid and the taps and before global placement, and fixed. A group
+is packed into two abutting rows (three for the ``reg_clk`` groups) of at most
+3.4 um. Forty groups stand on a grid of 8 columns by 5 rows over the core
+rows (266.22 by 176.04 um), at the centres of cells of 33.28 by 35.21 um. In
+a square of such a grid, the point farthest from the four groups at its
+corners is its centre, at half the diagonal, sqrt(16.64^2 + 17.60^2) =
+24.22 um; a site between the outermost groups and the core's edge is at most
+half a pitch from a group in each direction, so at most as far. A point that
+falls on a macro or its halo moves to the nearest free place in any
+direction. Ten more groups stand where later fixes are likeliest, at places
+read from the release 1.3 placement by unit (the middle of each unit's cells,
+die coordinates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Group
+     - Point (um)
+     - Region
+   * - ``u_spare_40``
+     - (68.0, 37.0)
+     - register port, west half (its cells: x 57 to 101, y 21 to 60)
+   * - ``u_spare_41``
+     - (100.0, 36.0)
+     - register port, east half
+   * - ``u_spare_42``
+     - (102.0, 66.0)
+     - control registers (x 60 to 109, y 27 to 72)
+   * - ``u_spare_43``
+     - (101.0, 104.0)
+     - table loader (x 65 to 104, y 88 to 114)
+   * - ``u_spare_44`` to ``u_spare_46``
+     - (135.3, 37.4), (168.6, 37.4), (135.3, 72.6)
+     - scheduler, centres of grid squares over its cells (x 66 to 197, y 25
+       to 92)
+   * - ``u_spare_47`` to ``u_spare_49``
+     - (262.0, 37.4), (262.0, 90.2), (262.0, 143.0)
+     - output merger, the strip east of the result FIFOs (x 254 to 264, y 17
+       to 162)
+
+The ranges are the 10th to 90th percentiles of the unit's cells in the 1.3
+placement. The flow keeps the groups: their gates, ties and tie nets are held
+``dont_touch``, so no repair resizes, buffers or removes them, the removal of
+cells without load and the flip-flop sizing pass them by, and fill goes around
+them. The spare flip-flops stay free for the clock tree builder.
+
 Verification
 ------------
 
