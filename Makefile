@@ -64,6 +64,7 @@ check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --pin-order flow/pin_order.cfg \
 		--sized $(FLOW_BUILD)/3_scan_swap.def --chains $(FLOW_BUILD)/scan_chains_placed.txt \
 		--known-miss $(FLOORPLAN_KNOWN_MISSES) $(FLOW_BUILD)/6_detail_place.def
+	$(spare_check) $(FLOW_BUILD)/6_detail_place.def
 
 place-picture: $(FLOW_BUILD)/6_detail_place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/place_picture.tcl > $(FLOW_BUILD)/place_picture.log 2>&1 \

@@ -16,11 +16,11 @@ CHECK_MODES ?= func shift
 
 .PHONY: checks check-held-enable check-clock-gating-final check-clock-slew check-clock-layers check-m7 check-vt check-scan-verilator check-selftest \
 	selftest-layout selftest-clock-slew selftest-scan-verilator selftest-abstract selftest-floorplan \
-	check-abstract-1.0 selftest-abstract-1.0
+	check-abstract-1.0 selftest-abstract-1.0 check-spares selftest-spares
 
 checks: check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan check-clock-gating-final \
 	check-abstract-drc check-abstract-1.0 check-liberty clock-figures check-held-enable check-scan-enable \
-	equiv-timestamp check-decimal-unit
+	equiv-timestamp check-decimal-unit check-spares
 
 # both resets across a held CONTROL write at each of 60 offsets, a run that
 # the sign-off bench does not hold
@@ -119,7 +119,7 @@ expect_failure = $(1) > $(2) 2>&1; status=$$?; grep -E 'FAIL|MISMATCH|[1-9][0-9]
 check-selftest: selftest-layout selftest-clock-slew selftest-scan selftest-scan-verilator selftest-reset-x selftest-clock-gating \
 	selftest-floorplan selftest-abstract-drc selftest-abstract-1.0 selftest-liberty selftest-clock-figures \
 	selftest-inserted-cells selftest-scan-enable selftest-endpoint-kinds selftest-equiv-timestamp \
-	selftest-prove-decimal
+	selftest-prove-decimal selftest-spares
 
 selftest-layout:
 	@mkdir -p $(selftest_build)
@@ -187,6 +187,44 @@ selftest-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 		--chains $(FLOW_BUILD)/scan_chains.txt --known-miss $(FLOORPLAN_KNOWN_MISSES) \
 		$(FLOW_BUILD)/6_detail_place.def,$(selftest_build)/over_full.log,over-full core with the miss listed)
 	@grep -q 'which the listed miss does not cover' $(selftest_build)/over_full.log
+
+# spare cell groups
+# The groups of the RTL, their reach over the rows, their ties and open
+# outputs, and their flip-flops on the clocks, scan_en and the chains, on the
+# placed design in check-floorplan and on the final layout here.
+SPARE_REACH_UM := 25.0
+SPARE_MIN_GROUPS := 40
+# Four groups of the seventh grid column stand 2.3 um east of their points,
+# clear of the result FIFO halos, so the sites midway to the sixth column lie
+# 25.07 um from a group.
+SPARE_KNOWN_MISSES := "coverage=seventh grid column 2.3 um east of its points, farthest site 25.07 um from a group"
+spare_check = $(PYTHON) scripts/check_spares.py --settings $(FLOW_SETTINGS) --group-rtl rtl/spare_group.v \
+	--top-rtl rtl/galeforce_pce.v --reach $(SPARE_REACH_UM) --min-groups $(SPARE_MIN_GROUPS) \
+	$(if $(SPARE_KNOWN_MISSES),--known-miss $(SPARE_KNOWN_MISSES))
+
+check-spares:
+	$(spare_check) $(LAYOUT_DEF)
+
+# the placed design must pass, and copies without one group, or with one
+# spare gate input moved onto a design net, must fail
+spare_placed := $(FLOW_BUILD)/6_detail_place.def
+
+selftest-spares: $(FLOW_BUILD)/6_detail_place.odb
+	@mkdir -p $(selftest_build)
+	$(spare_check) $(spare_placed) > $(selftest_build)/spares_placed.log 2>&1 \
+		|| { cat $(selftest_build)/spares_placed.log; echo "selftest: the placed design fails the spare check"; exit 1; }
+	@tail -n 1 $(selftest_build)/spares_placed.log
+	perl -0pe 's/^    - u_spare_12\.\S+ .*\n//mg; s/\( u_spare_12\.\S+ \S+ \) ?//g; s/\n    - \S+\s*\+ USE SIGNAL ;(?=\n)//g' \
+		$(spare_placed) > $(selftest_build)/spare_group_gone.def
+	@! grep -q 'u_spare_12\.' $(selftest_build)/spare_group_gone.def || { echo "selftest: the group was not removed"; exit 1; }
+	@$(call expect_failure,$(spare_check) $(selftest_build)/spare_group_gone.def,$(selftest_build)/spare_group_gone.log,group removed)
+	@grep -q '^FAIL  groups: 49 in the layout' $(selftest_build)/spare_group_gone.log
+	perl -0pe 's/\( u_spare_5\.u_nand2 A \) ?//; s/^(    - \S+ \( PIN reg_addr\[0\] \))/$$1 ( u_spare_5.u_nand2 A )/m' \
+		$(spare_placed) > $(selftest_build)/spare_input_moved.def
+	@grep -q 'PIN reg_addr\[0\] ) ( u_spare_5.u_nand2 A )' $(selftest_build)/spare_input_moved.def \
+		|| { echo "selftest: the input was not moved"; exit 1; }
+	@$(call expect_failure,$(spare_check) $(selftest_build)/spare_input_moved.def,$(selftest_build)/spare_input_moved.log,spare input on a design net)
+	@grep -q '^FAIL  ties: .*u_spare_5.u_nand2 A is on reg_addr\[0\]' $(selftest_build)/spare_input_moved.log
 
 # clock gating
 # share of flip-flops behind a clock gate, by unit, on a synthesized or routed netlist
