@@ -402,6 +402,11 @@ File                                   Target   Use
                                                 chain's flip-flops and lockup latches from
                                                 ``scan_in`` to ``scan_out``, one a line with
                                                 chain, position, kind and instance
+``galeforce_pce.spares.txt``           handoff  spare cells for metal-only changes, traced
+                                                from the DEF by the spare check, which must
+                                                pass: one a line with instance, group, cell,
+                                                lower left corner in um, orientation, clock
+                                                and chain place of each flip-flop
 =====================================  =======  ===============================================
 
 The views folder also holds the DEF and database of the layout and a plain

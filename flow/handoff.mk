@@ -16,7 +16,7 @@ HANDOFF_KIT := $(FLOW_HOME)/platforms/asap7
 handoff_copied := $(TOP).gds $(TOP).lef $(TOP)_SS.lib $(TOP)_FF.lib $(TOP).v $(TOP)_SS.spef $(TOP)_FF.spef \
 	$(TOP).pins
 handoff_made := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).sdc)) \
-	$(TOP).clock_layers.txt $(TOP).scan_chains.txt
+	$(TOP).clock_layers.txt $(TOP).scan_chains.txt $(TOP).spares.txt
 handoff_files := $(addprefix $(HANDOFF_DIR)/,$(handoff_copied) $(handoff_made))
 
 handoff: views handoff-files
@@ -68,6 +68,17 @@ $(HANDOFF_DIR)/$(TOP).scan_chains.txt: $(HANDOFF_VIEWS)/$(TOP).def scripts/scan_
 		test -s $@.new || { cat $(HANDOFF_WORK)/scan_chains.log; echo "handoff: the scan chains could not be traced"; exit 1; }
 	mv $@.new $@
 	@tail -n 2 $(HANDOFF_WORK)/scan_chains.log
+
+# spare cells for metal-only changes, with their places, clocks and chain
+# places, traced from the hand-off layout by the spare check, which must pass
+$(HANDOFF_DIR)/$(TOP).spares.txt: $(HANDOFF_VIEWS)/$(TOP).def scripts/check_spares.py scripts/lefdef.py \
+		rtl/spare_group.v rtl/galeforce_pce.v flow/settings.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	rm -f $@.new
+	$(spare_check) $< --list $@.new > $(HANDOFF_WORK)/spares.log 2>&1 \
+		|| { cat $(HANDOFF_WORK)/spares.log; rm -f $@.new; echo "handoff: the spare cells fail their check"; exit 1; }
+	mv $@.new $@
+	@tail -n 1 $(HANDOFF_WORK)/spares.log
 
 # chip wires in the reserved M7 bands against the block's own layout
 # The kit's deck selects no rules, so it runs on the M6 to M8 shapes within
