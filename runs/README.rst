@@ -6,7 +6,8 @@ and the clean run stopped at commit 2231d3c are described in
 ``release-1.1.rst``, the trials of release 1.2 in ``recovery-trials.rst``,
 ``baseline-1.2`` and ``release-1.2-try`` in ``release-1.2.rst``, the 1.2
 layout timed at 870 ps in ``trial-1.3.rst``, and the candidates of release 1.3
-in ``release-1.3.rst``. WNS and TNS are
+in ``release-1.3.rst``, and the stage-by-stage proof of the decimal converter
+against 1.2 in ``decimal-split.rst``. WNS and TNS are
 setup figures at the slow corner in the functional mode. Figures before layout
 rest on ideal clocks and estimated wires, and every figure that involves a
 macro path rests on the typical-only SRAM views, so it is an estimate. Layout
