@@ -82,7 +82,7 @@ congestion: $(FLOW_BUILD)/6_detail_place.odb
 	$(ROUTER) -exit flow/congestion.tcl > $(FLOW_BUILD)/congestion.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/congestion.log; exit 1; }
 	@grep -E "Total|overflow|worst slack|tns" $(FLOW_BUILD)/congestion.log | tail -n 12
 
--include flow/backend.mk flow/handoff.mk scripts/checks.mk tools/checks.mk flow/functional_eco.mk tools/unit_equiv.mk
+-include flow/backend.mk flow/handoff.mk scripts/checks.mk tools/checks.mk flow/functional_eco.mk tools/unit_equiv.mk tools/release_equiv.mk
 -include tests/formal/formal.mk
 
 # sign-off
