@@ -90,7 +90,7 @@ spare-surroundings: $(FLOW_BUILD)/6_detail_place.odb
 		|| { tail -n 30 $(FLOW_BUILD)/spare_surroundings.log; exit 1; }
 	@sed -n '/^group /,$$p' $(FLOW_BUILD)/spare_surroundings.log
 
--include flow/backend.mk flow/handoff.mk scripts/checks.mk tools/checks.mk flow/functional_eco.mk tools/unit_equiv.mk
+-include flow/backend.mk flow/handoff.mk scripts/checks.mk tools/checks.mk flow/functional_eco.mk tools/unit_equiv.mk tools/release_equiv.mk
 -include tests/formal/formal.mk
 
 # sign-off
