@@ -141,27 +141,30 @@ set first_stage_pattern {(^|[./])stage1_reg}
 set scan_clock_ports {core_clk reg_clk}
 
 # spare cell groups
-# A grid of 8 by 5 groups over the core (33.3 by 35.2 um), whose squares leave
-# no point more than 24.2 um from a group, and ten more where later fixes are
-# likeliest: the south band of the register port, control registers and table
-# loader, the scheduler and the output merger. Those ten stand at places read
-# from the release 1.3 placement by unit (die coordinates in um). A point that
-# falls on a macro or its halo moves to the nearest free rows.
+# Ten groups where later fixes are likeliest: the south band of the register
+# port, control registers and table loader, the scheduler and the output
+# merger, at places read from the release 1.3 placement by unit (die
+# coordinates in um). The rest on a grid of 9 by 6 over the core (29.58 by
+# 29.34 um), whose squares leave no point more than 20.8 um from a group, so
+# that points moved off the macros and their halos still leave every site
+# within 25 um. A point that falls on a macro or its halo moves to the
+# nearest free rows.
 set spare_pattern {^u_spare_[0-9]+[./]}
-set spare_columns 8
-set spare_rows 5
 set spare_extra {
-    {u_spare_40  68.0  37.0 "register port, west"}
-    {u_spare_41 100.0  36.0 "register port, east"}
-    {u_spare_42 102.0  66.0 "control registers"}
-    {u_spare_43 101.0 104.0 "table loader"}
-    {u_spare_44 135.3  37.4 "scheduler"}
-    {u_spare_45 168.6  37.4 "scheduler"}
-    {u_spare_46 135.3  72.6 "scheduler"}
-    {u_spare_47 262.0  37.4 "output merger"}
-    {u_spare_48 262.0  90.2 "output merger"}
-    {u_spare_49 262.0 143.0 "output merger"}
+    {u_spare_0  68.0  37.0 "register port, west"}
+    {u_spare_1 100.0  36.0 "register port, east"}
+    {u_spare_2 102.0  66.0 "control registers"}
+    {u_spare_3 101.0 104.0 "table loader"}
+    {u_spare_4 135.3  37.4 "scheduler"}
+    {u_spare_5 168.6  37.4 "scheduler"}
+    {u_spare_6 135.3  72.6 "scheduler"}
+    {u_spare_7 262.0  37.4 "output merger"}
+    {u_spare_8 262.0  90.2 "output merger"}
+    {u_spare_9 262.0 143.0 "output merger"}
 }
+set spare_grid_first 10
+set spare_columns 9
+set spare_rows 6
 # widest row of a group's block
 set spare_row_width 3.4
 

@@ -25,7 +25,7 @@ set pitch_y [expr {double([$core dy]) / $spare_rows}]
 for {set index 0} {$index < $spare_columns * $spare_rows} {incr index} {
     set column [expr {$index % $spare_columns}]
     set row [expr {$index / $spare_columns}]
-    dict set spare_points u_spare_$index [list \
+    dict set spare_points u_spare_[expr {$spare_grid_first + $index}] [list \
         [expr {round([$core xMin] + ($column + 0.5) * $pitch_x)}] \
         [expr {round([$core yMin] + ($row + 0.5) * $pitch_y)}] grid]
 }

@@ -561,11 +561,11 @@ module galeforce_pce #(
     );
 
     // spare cell groups for metal-only changes
-    // The floorplan places them on a grid over the standard-cell area, with
-    // more in the south band and beside the scheduler and the output merger;
-    // the groups beside the register port also carry reg_clk flip-flops.
-    spare_group u_spare_0 (.core_clk(core_clk), .reg_clk(1'b0));
-    spare_group u_spare_1 (.core_clk(core_clk), .reg_clk(1'b0));
+    // The floorplan places the first ten in the south band and beside the
+    // scheduler and the output merger, the two beside the register port with
+    // reg_clk flip-flops too, and the rest on a grid over the core.
+    spare_group #(.REG_CLK_FLOPS(2)) u_spare_0 (.core_clk(core_clk), .reg_clk(reg_clk));
+    spare_group #(.REG_CLK_FLOPS(2)) u_spare_1 (.core_clk(core_clk), .reg_clk(reg_clk));
     spare_group u_spare_2 (.core_clk(core_clk), .reg_clk(1'b0));
     spare_group u_spare_3 (.core_clk(core_clk), .reg_clk(1'b0));
     spare_group u_spare_4 (.core_clk(core_clk), .reg_clk(1'b0));
@@ -604,8 +604,8 @@ module galeforce_pce #(
     spare_group u_spare_37 (.core_clk(core_clk), .reg_clk(1'b0));
     spare_group u_spare_38 (.core_clk(core_clk), .reg_clk(1'b0));
     spare_group u_spare_39 (.core_clk(core_clk), .reg_clk(1'b0));
-    spare_group #(.REG_CLK_FLOPS(2)) u_spare_40 (.core_clk(core_clk), .reg_clk(reg_clk));
-    spare_group #(.REG_CLK_FLOPS(2)) u_spare_41 (.core_clk(core_clk), .reg_clk(reg_clk));
+    spare_group u_spare_40 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_41 (.core_clk(core_clk), .reg_clk(1'b0));
     spare_group u_spare_42 (.core_clk(core_clk), .reg_clk(1'b0));
     spare_group u_spare_43 (.core_clk(core_clk), .reg_clk(1'b0));
     spare_group u_spare_44 (.core_clk(core_clk), .reg_clk(1'b0));
@@ -614,6 +614,20 @@ module galeforce_pce #(
     spare_group u_spare_47 (.core_clk(core_clk), .reg_clk(1'b0));
     spare_group u_spare_48 (.core_clk(core_clk), .reg_clk(1'b0));
     spare_group u_spare_49 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_50 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_51 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_52 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_53 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_54 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_55 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_56 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_57 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_58 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_59 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_60 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_61 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_62 (.core_clk(core_clk), .reg_clk(1'b0));
+    spare_group u_spare_63 (.core_clk(core_clk), .reg_clk(1'b0));
 
     // scan chains are stitched after placement
     assign scan_out = 16'd0;

@@ -11,7 +11,7 @@ import lefdef
 
 SETTINGS_DUMP = r"""
 source [lindex $argv 0]
-foreach name {spare_pattern spare_columns spare_rows scan_chain_count scan_masters lockup_master tech_lef} {
+foreach name {spare_pattern spare_grid_first spare_columns spare_rows scan_chain_count scan_masters lockup_master tech_lef} {
     puts "$name\t[set $name]"
 }
 puts "cell_lefs\t[join $cell_lefs \t]"
@@ -85,7 +85,7 @@ def read_settings(path):
             settings["cell_lefs"] = fields[1:]
         else:
             settings[fields[0]] = fields[1]
-    for key in ("spare_columns", "spare_rows", "scan_chain_count"):
+    for key in ("spare_grid_first", "spare_columns", "spare_rows", "scan_chain_count"):
         settings[key] = int(settings[key])
     if not settings["scan_flop_map"]:
         raise ReadError("settings: no scan flop map")
@@ -353,7 +353,8 @@ class Layout:
 # items
 
 def check_groups(inserted, layout, settings, minimum):
-    grid = {f"u_spare_{index}" for index in range(settings["spare_columns"] * settings["spare_rows"])}
+    first = settings["spare_grid_first"]
+    grid = {f"u_spare_{first + index}" for index in range(settings["spare_columns"] * settings["spare_rows"])}
     points = grid | set(settings["spare_extra"])
     report(points == set(inserted),
            f"groups: the settings give a place to each of the {len(inserted)} groups of the RTL"

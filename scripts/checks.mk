@@ -194,10 +194,7 @@ selftest-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 # placed design in check-floorplan and on the final layout here.
 SPARE_REACH_UM := 25.0
 SPARE_MIN_GROUPS := 40
-# Four groups of the seventh grid column stand 2.3 um east of their points,
-# clear of the result FIFO halos, so the sites midway to the sixth column lie
-# 25.07 um from a group.
-SPARE_KNOWN_MISSES := "coverage=seventh grid column 2.3 um east of its points, farthest site 25.07 um from a group"
+SPARE_KNOWN_MISSES :=
 spare_check = $(PYTHON) scripts/check_spares.py --settings $(FLOW_SETTINGS) --group-rtl rtl/spare_group.v \
 	--top-rtl rtl/galeforce_pce.v --reach $(SPARE_REACH_UM) --min-groups $(SPARE_MIN_GROUPS) \
 	$(if $(SPARE_KNOWN_MISSES),--known-miss $(SPARE_KNOWN_MISSES))
