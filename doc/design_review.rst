@@ -6,8 +6,8 @@ working concrete cases through it. Each row below gives a failing case that was
 shown, its severity, the change made to the plan or the reason for none, and the
 testbench run (``+test=NAME``) or flow record that covers it. The later rows
 cover the cases settled while the units were being specified, and the last
-sections the functional ECO of release 1.1, the new layout of release 1.2 and
-the 1.15 GHz speed grade of release 1.3.
+sections the functional ECO of release 1.1, the new layout of release 1.2,
+the 1.15 GHz speed grade of release 1.3 and the spare cells of release 1.4.
 
 Ordinary operation
 ------------------
@@ -570,3 +570,66 @@ under their own name in the record file. S5: ``m_axis_tready`` to the merger's
 clock-gate enable keeps +35.8 ps in the trial, and setup at SS is +25.3 ps on
 the release.
 
+Release 1.4 (spare cells for metal-only changes)
+------------------------------------------------
+
+Release 1.4 adds spare-cell groups to release 1.3 as a drop-in for it: the
+outline, pins, pin order, M7 bands and power grid of 1.0, the function and
+cycle behaviour of 1.3 at every port, and ``core_clk`` at 870 ps under the
+same limits. The budgets of placed instances, area and power were found to
+hold with about 50 groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The stitch and order scripts take every scan flip-flop, so a spare
+       flip-flop with SE tied low would load its tied D in shift and break its
+       chain at the first spare; skipping the spares by name instead leaves
+       scan flip-flops on no chain, which the floorplan and scan check and the
+       chain check refuse.
+     - serious
+     - The spare flip-flops are in the chains with SE on the scan-enable tree
+       and only D tied low, counted in the balance; the ``reg_clk`` spares in
+       the ``reg_clk`` section of their chain.
+     - Shift simulation of all 16 chains (``make check-scan``); floorplan and
+       scan check; spare check; hold cells on shift hops
+   * - P2
+     - A square grid of 40 um leaves each cell's centre 28.3 um from its
+       groups, and a point moved off a macro along its column only leaves
+       more, so the 25 um reach is missed over hundreds of square microns.
+     - serious
+     - A grid pitch of about 35 um at most, blocked points moved to the
+       nearest free place in any direction, and a script that measures the
+       farthest row site from any group. The layout showed that 8 by 5
+       (24.22 um at a centre) and 9 by 5 (23.0 um) leave too little for the
+       moved points (25.07 and 25.11 um), so the grid is 9 by 6 (20.8 um).
+     - Spare check on the placed and final layouts, seen failing with a
+       group removed (``make selftest-spares``)
+   * - P3
+     - A change of 1.1's size cannot be made in metal with spares outside
+       the chains: 1.1 added three ``reg_clk`` flip-flops, each with a lockup
+       latch at a chain head, the groups hold no latch, three spares spliced
+       into the one ``reg_clk`` section would unbalance the chains, and each
+       used spare would need its SE moved to a scan-enable leaf.
+     - serious
+     - Spares stitched from the start (as P1), so that taking one into use
+       changes only its D and output wiring; the ``reg_clk`` spares ahead of
+       their chain's lockup latch.
+     - Spare check (clock root, scan enable, chain and section of each spare
+       flip-flop); integration notes, section Metal-only changes
+   * - P4
+     - Groups meant to stand beside the scheduler and the output merger cannot
+       be found by a query before global placement, since those units' cells
+       have no place until then.
+     - minor
+     - The regional groups stand at coordinates read from the 1.3 placement
+       by unit, stated in the specification's section Spare cells.
+     - Specification, section Spare cells; unit picture with the groups
+       marked (run record *release-1.4*)

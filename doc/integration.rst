@@ -41,6 +41,14 @@ placement, clock trees, scan chains and timing views are its own, so a
 tester's patterns must be generated again for 1.3 too. The static drop is
 judged at 2.2 mW a macro, 2 mW at 1.05 GHz scaled to 1.15 GHz.
 
+Release 1.4 is release 1.3 with spare cells for metal-only changes (see
+`Metal-only changes`_). Its outline, pins, pin order, LEF abstract, M7 bands
+and power grid are those of 1.0, its function and cycle behaviour at every
+port and its ``core_clk`` period those of 1.3, so a chip built around 1.3
+takes 1.4 without a change of placement, routing or software. The spare
+flip-flops are in the scan chains, so the chains are longer by them and a
+tester's patterns must be generated again for 1.4.
+
 Outline
 -------
 
@@ -370,15 +378,16 @@ before. ``make check-scan-enable`` reports the worst SE pin at each corner.
 Metal-only changes
 ------------------
 
-From release 1.4 the block carries 50 spare groups (*Galeforce-PCE
+From release 1.4 the block carries 64 spare groups (*Galeforce-PCE
 specification*, section Spare cells), so that a fix found after the chip's
 base layers are made can be built in metal. Each group holds two scan
-flip-flops on ``core_clk`` (two more on ``reg_clk`` in ``u_spare_40`` and
-``u_spare_41``, beside the register port), inverters and buffers of two
+flip-flops on ``core_clk`` (two more on ``reg_clk`` in ``u_spare_0`` and
+``u_spare_1``, beside the register port), inverters and buffers of two
 drives, a two-input NAND and NOR, a four-input AND-OR-invert and OR-AND-invert,
 an exclusive OR, and one tie-low and one tie-high cell. The hand-off set lists
 every spare cell with its group, cell type, location, clock and chain place
-(``galeforce_pce.spares.txt``, see `Views`_).
+(``galeforce_pce.spares.txt``, see `Views`_). No row site lies farther than
+25 um from a group.
 
 A metal-only change may alter the signal wiring on M2 to M7 and the vias V1
 to V6 that join it to the cells' M1 pins. It must keep everything below: every

@@ -23,9 +23,11 @@ request (see `Stale requests`_). Release 1.2 is a new layout of the RTL of 1.1,
 so every rule given for 1.1 holds for it, and `Floorplan`_ gives what its
 layout keeps of 1.0. Release 1.3 runs ``core_clk`` at 870 ps with the
 behaviour of 1.2 at every port and the same stages in every unit; `Timing`_
-gives what changed inside the units for it. Where a rule holds for some
-releases only the text names them. Netlist and layout figures are those of
-release 1.0 unless `Timing`_ names release 1.3.
+gives what changed inside the units for it. Release 1.4 adds spare cells for
+metal-only changes (see `Spare cells`_) and keeps the behaviour of 1.3 at
+every port. Where a rule holds for some releases only the text names them.
+Netlist and layout figures are those of release 1.0 unless `Timing`_ names
+release 1.3 or `Spare cells`_ release 1.4.
 
 Design parameter
 ----------------
@@ -454,7 +456,8 @@ an ICG cell whose enable is the group's load condition and whose test enable is
 ``scan_en``. The gated clock drives that group's registers and nothing else, so
 each register holds in exactly the cycles in which an enabled register would
 hold. Gated data registers have no reset. In scan shift ``scan_en`` opens every
-gate, so the chains shift through gated registers on every clock.
+gate, so the chains shift through gated registers on every clock. The spare
+flip-flops of release 1.4 hang on the ungated roots (see `Spare cells`_).
 
 .. list-table::
    :header-rows: 1
@@ -877,8 +880,8 @@ have none: a change the size of 1.1's (three flip-flops and 14 gates, 29 cells
 with their buffers) would have needed new base layers for the whole chip.
 
 A spare group is the module ``spare_group``, which instantiates kit cells by
-name as ``clock_gate`` does, and the top level holds 50 of them,
-``u_spare_0`` to ``u_spare_49``. Synthesis keeps every cell of every group,
+name as ``clock_gate`` does, and the top level holds 64 of them,
+``u_spare_0`` to ``u_spare_63``. Synthesis keeps every cell of every group,
 so the netlist, the equivalence checks and the layout see the same cells under
 the same names. Every gate input is tied to the group's own tie-low or
 tie-high cell, and every output is open.
@@ -895,7 +898,7 @@ tie-high cell, and every output is open.
      - 2
      - ``core_clk`` root, D on the tie-low cell, SE on the scan-enable tree,
        in a chain
-   * - the same, on ``reg_clk`` (``u_spare_40`` and ``u_spare_41`` only)
+   * - the same, on ``reg_clk`` (``u_spare_0`` and ``u_spare_1`` only)
      - 2
      - ``reg_clk`` root, in the ``reg_clk`` section of its chain
    * - ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``
@@ -913,15 +916,15 @@ tie-high cell, and every output is open.
 
 All cells are of the LVT flavour, the flavour of the design's registers. A
 group holds 13 cells, 1.73 um2 (the two ``reg_clk`` groups 15 cells,
-2.46 um2); the 50 groups hold 654 cells and 104 flip-flops (100 on
-``core_clk``, 4 on ``reg_clk``), 88.2 um2.
+2.46 um2); the 64 groups hold 836 cells and 132 flip-flops (128 on
+``core_clk``, 4 on ``reg_clk``), 112.5 um2.
 
 The spare flip-flops are clocked from the roots of the trees, not behind a
 clock gate, so that no register of the layout is unclocked in timing and a
 change that takes one into use adds no leaf to a tree. The clock-gating share
 (see `Clock gating`_) counts them as ungated registers and is also given
-without them: 90.6% of 16,135 flip-flops with them, 91.2% of 16,031 without,
-the share of release 1.3.
+without them, when it is the share of release 1.3 (91.2% of 16,031
+flip-flops; the release record gives both).
 
 The spare flip-flops are scan flip-flops in the chains like every other, with
 only D tied. The scripts that stitch and order the chains take every scan
@@ -936,16 +939,24 @@ its output wiring.
 The groups are placed by the floorplan script, found by name, after the
 macros, the grid and the taps and before global placement, and fixed. A group
 is packed into two abutting rows (three for the ``reg_clk`` groups) of at most
-3.4 um. Forty groups stand on a grid of 8 columns by 5 rows over the core
-rows (266.22 by 176.04 um), at the centres of cells of 33.28 by 35.21 um. In
-a square of such a grid, the point farthest from the four groups at its
-corners is its centre, at half the diagonal, sqrt(16.64^2 + 17.60^2) =
-24.22 um; a site between the outermost groups and the core's edge is at most
-half a pitch from a group in each direction, so at most as far. A point that
-falls on a macro or its halo moves to the nearest free place in any
-direction. Ten more groups stand where later fixes are likeliest, at places
-read from the release 1.3 placement by unit (the middle of each unit's cells,
-die coordinates):
+3.4 um.
+
+The spacing follows from the 25 um that a change may have to reach. On a
+square grid the point farthest from the groups at the corners of a cell is
+its centre, half the diagonal away, and a site between the outermost groups
+and the core's edge lies at most half a pitch from a group in each direction,
+so no farther. A grid of 8 columns by 5 rows over the core rows (266.22 by
+176.04 um) has cells of 33.28 by 35.21 um and leaves 24.22 um at a centre,
+0.78 um short of the limit, and a point that falls on a macro or its halo must
+move to the nearest free place: on the layout of that grid four points stood
+2.3 um east of the result FIFO halos and left a site 25.07 um from a group,
+and on a grid of 9 by 5 (23.0 um at a centre) a point moved 11 um off a
+descriptor macro left 25.11 um. The grid is therefore 9 columns by 6 rows,
+cells of 29.58 by 29.34 um and 20.8 um at a centre, which leaves 4.2 um for
+the moved points: 54 groups, ``u_spare_10`` to ``u_spare_63``, numbered by
+row from the south-west. Ten more groups, ``u_spare_0`` to ``u_spare_9``,
+stand where later fixes are likeliest, at places read from the release 1.3
+placement by unit (the middle of each unit's cells, die coordinates):
 
 .. list-table::
    :header-rows: 1
@@ -954,23 +965,22 @@ die coordinates):
    * - Group
      - Point (um)
      - Region
-   * - ``u_spare_40``
+   * - ``u_spare_0``
      - (68.0, 37.0)
      - register port, west half (its cells: x 57 to 101, y 21 to 60)
-   * - ``u_spare_41``
+   * - ``u_spare_1``
      - (100.0, 36.0)
      - register port, east half
-   * - ``u_spare_42``
+   * - ``u_spare_2``
      - (102.0, 66.0)
      - control registers (x 60 to 109, y 27 to 72)
-   * - ``u_spare_43``
+   * - ``u_spare_3``
      - (101.0, 104.0)
      - table loader (x 65 to 104, y 88 to 114)
-   * - ``u_spare_44`` to ``u_spare_46``
+   * - ``u_spare_4`` to ``u_spare_6``
      - (135.3, 37.4), (168.6, 37.4), (135.3, 72.6)
-     - scheduler, centres of grid squares over its cells (x 66 to 197, y 25
-       to 92)
-   * - ``u_spare_47`` to ``u_spare_49``
+     - scheduler (x 66 to 197, y 25 to 92)
+   * - ``u_spare_7`` to ``u_spare_9``
      - (262.0, 37.4), (262.0, 90.2), (262.0, 143.0)
      - output merger, the strip east of the result FIFOs (x 254 to 264, y 17
        to 162)
@@ -980,6 +990,14 @@ placement. The flow keeps the groups: their gates, ties and tie nets are held
 ``dont_touch``, so no repair resizes, buffers or removes them, the removal of
 cells without load and the flip-flop sizing pass them by, and fill goes around
 them. The spare flip-flops stay free for the clock tree builder.
+
+The floorplan and scan check on the placed design (``make check-floorplan``,
+in CI) and ``make check-spares`` on the final layout hold the groups to this
+section: the groups and their cells by kind against the RTL, the farthest row
+site from a group's centre at most 25 um, every spare gate input and D on its
+own group's tie net, every spare output open, and every spare flip-flop on its
+clock root, on the scan-enable tree and in exactly one chain, the ``reg_clk``
+ones ahead of their chain's lockup latch.
 
 Verification
 ------------
@@ -1040,11 +1058,48 @@ unchanged at 870 ps.
        unit's depth against 1.2, on smtbmc with z3 (``make prove-decimal``),
        with the gated stage registers modelled as registers loaded by their
        gate's enable
-     - not closed: no answer at the output cycle within 30 minutes, a listed
-       miss, so the value path is not formally proved
+     - not closed: no answer at the output cycle within 30 minutes, nor in a
+       run of over two hours
+   * - ``decimal_converter``
+     - equal to 1.2 at its outputs, proved stage by stage
+       (``make prove-decimal-split``): the other registers have the same next
+       values, the digit and group ranges of stages 1 to 6 hold by
+       induction, and the sums and carries of stages 7 and 8 and the result
+       of stage 9 of each unit are proved against the values they stand for
+       by backward rewriting of its gate netlist; the parts are joined
+       through the registers by the argument written in the target's header,
+       and the gated stage registers are modelled as registers loaded by
+       their gate's enable
+     - proved (run ``decimal-split``)
    * - ``decimal_converter``
      - unit testbench, seeds 1 to 3, 3,153 fields a seed, among them 80
        directed fields of 33 to 38 digits that set each bit of the top six
        digits, with both signs (``make check-decimal-unit``)
-     - required check, passes
+     - passes, in ``make checks`` and CI
+
+Release 1.4 changes the RTL of 1.3 only by the spare groups, and has these
+checks of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Scope
+     - Check
+     - Status
+   * - top level
+     - equal to 1.3 (commit 93d6fea, read from git) at every output port and
+       every functional register, on both clocks, registers paired by name,
+       by the equivalence checker; the only registers without a partner must
+       be the spare flip-flops (``make equiv-1.3``)
+     - proved
+   * - spare groups
+     - ``make check-floorplan`` on the placed design and ``make
+       check-spares`` on the final layout, as `Spare cells`_ states
+     - passes
+   * - every unit
+     - the unit testbenches of the front (ingress to aligner), the back
+       (clock gate, register port, result FIFO, output merger) and the lanes
+       (``make check-unit-benches``), in ``make checks`` and CI
+     - passes
 

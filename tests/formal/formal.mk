@@ -9,12 +9,13 @@
 # their open condition, enable or test_enable, on the stage registers, which
 # holds for a glitch-free gate whose enable settles before the rising edge.
 #
-# Listed miss: z3 through smtbmc has not closed the output cycle of this proof
-# within its 30-minute bound (PROVE_SECONDS), and the stage 7 sums of the two
-# trees compared alone did not close either, so prove-decimal ends in a
-# time-out and fails. Until it closes, check-decimal-unit is the required
-# check of the value path. The self-test closes: its variant ends in a
-# counterexample at the output cycle.
+# z3 through smtbmc has not closed the output cycle of this proof within its
+# 30-minute bound (PROVE_SECONDS), nor in a run of over two hours, and the
+# stage 7 sums of the two trees compared alone did not close either, so
+# prove-decimal ends in a time-out and fails. prove-decimal-split below proves
+# the same equality and is the required check, in make checks;
+# check-decimal-unit stays beside it. The self-test closes: its variant ends
+# in a counterexample at the output cycle.
 #
 # prove-decimal-split proves the same equality stage by stage. The two units
 # differ only in what stages 7 and 8 store as sum and carry, so each changed
