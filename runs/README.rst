@@ -5,9 +5,10 @@ Each run that decided something has a record beside this table; ``eco-try``
 and the clean run stopped at commit 2231d3c are described in
 ``release-1.1.rst``, the trials of release 1.2 in ``recovery-trials.rst``,
 ``baseline-1.2`` and ``release-1.2-try`` in ``release-1.2.rst``, the 1.2
-layout timed at 870 ps in ``trial-1.3.rst``, and the candidates of release 1.3
-in ``release-1.3.rst``, and the stage-by-stage proof of the decimal converter
-against 1.2 in ``decimal-split.rst``. WNS and TNS are
+layout timed at 870 ps in ``trial-1.3.rst``, the candidates of release 1.3
+in ``release-1.3.rst``, the stage-by-stage proof of the decimal converter
+against 1.2 in ``decimal-split.rst``, and the spare-group candidates of
+release 1.4 in ``release-1.4.rst``. WNS and TNS are
 setup figures at the slow corner in the functional mode. Figures before layout
 rest on ideal clocks and estimated wires, and every figure that involves a
 macro path rests on the typical-only SRAM views, so it is an estimate. Layout
@@ -59,4 +60,10 @@ Run                              Stage reached                WNS (ps)  TNS (ns)
 ``decimal-1.3`` (0481c3e)        sign-off timing and power    +25.3     0         +10.3   n/a       n/a    22,973 (49%)
 ``release-1.3`` (805abec)        whole ``make signoff``       +25.3     0         +10.3   0         0      22,973 (49%)
 ``release-1.3`` (805abec)        sign-off with release bars   +25.3     0         +10.3   0         0      22,973 (49%)
+``spares-8x5`` (fb8bee0)         detailed route, ECO stage    +16.4     0         +7.6    0         0      23,031 (49%)
+``spares-8x5`` (fb8bee0)         whole sign-off, no record    +21.8     0         +8.8    0         0      23,031 (49%)
+``spares-9x5``                   detailed route, ECO stage    +18.3     0         +8.4    0         0      n/a
+``spares-9x6`` (efdd372)         detailed route, ECO stage    +29.0     0         +9.2    0         0      23,054 (49%)
+``release-1.4`` (a67db2d)        whole ``make signoff``       +43.1     0         +10.5   0         0      23,054 (49%)
+``release-1.4`` (a67db2d)        sign-off with release bars   +43.1     0         +10.5   0         0      23,054 (49%)
 ===============================  ===========================  ========  ========  ======  ========  =====  =====================

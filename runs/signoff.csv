@@ -3,19 +3,19 @@ galeforce_pce,bench_bytes_per_cycle,32
 galeforce_pce,bench_bytes_per_cycle_catchup,32
 galeforce_pce,bench_bytes_per_cycle_clustered,31.542
 galeforce_pce,bench_latency_cycles,20
-galeforce_pce,cell_area_um2,13907.9
+galeforce_pce,cell_area_um2,13989.2
 galeforce_pce,core_area_um2,46865.4
 galeforce_pce,die_area_um2,48794.6
 galeforce_pce,excepted_endpoints,217
 galeforce_pce,exceptions,9
-galeforce_pce,hold_slack_ns,0.010297
+galeforce_pce,hold_slack_ns,0.010512
 galeforce_pce,max_delays_ns,0.87
 galeforce_pce,period_ns,0.87
-galeforce_pce,power_mw,120.442
-galeforce_pce,setup_slack_ns,0.025273
-galeforce_pce,synth_cells,75709
-galeforce_pce,timed_endpoints,84356
-galeforce_pce,wire_length_um,692401
+galeforce_pce,power_mw,120.515
+galeforce_pce,setup_slack_ns,0.043085
+galeforce_pce,synth_cells,76708
+galeforce_pce,timed_endpoints,84752
+galeforce_pce,wire_length_um,696222
 galeforce_pce_1_2,bench_bytes_per_cycle,32
 galeforce_pce_1_2,bench_bytes_per_cycle_catchup,32
 galeforce_pce_1_2,bench_bytes_per_cycle_clustered,31.542
@@ -33,6 +33,23 @@ galeforce_pce_1_2,setup_slack_ns,0.032084
 galeforce_pce_1_2,synth_cells,79450
 galeforce_pce_1_2,timed_endpoints,84300
 galeforce_pce_1_2,wire_length_um,711720
+galeforce_pce_1_3,bench_bytes_per_cycle,32
+galeforce_pce_1_3,bench_bytes_per_cycle_catchup,32
+galeforce_pce_1_3,bench_bytes_per_cycle_clustered,31.542
+galeforce_pce_1_3,bench_latency_cycles,20
+galeforce_pce_1_3,cell_area_um2,13907.9
+galeforce_pce_1_3,core_area_um2,46865.4
+galeforce_pce_1_3,die_area_um2,48794.6
+galeforce_pce_1_3,excepted_endpoints,217
+galeforce_pce_1_3,exceptions,9
+galeforce_pce_1_3,hold_slack_ns,0.010297
+galeforce_pce_1_3,max_delays_ns,0.87
+galeforce_pce_1_3,period_ns,0.87
+galeforce_pce_1_3,power_mw,120.442
+galeforce_pce_1_3,setup_slack_ns,0.025273
+galeforce_pce_1_3,synth_cells,75709
+galeforce_pce_1_3,timed_endpoints,84356
+galeforce_pce_1_3,wire_length_um,692401
 galeforce_pce_eco,bench_bytes_per_cycle,32
 galeforce_pce_eco,bench_bytes_per_cycle_catchup,32
 galeforce_pce_eco,bench_bytes_per_cycle_clustered,31.542
