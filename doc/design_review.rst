@@ -633,3 +633,14 @@ hold with about 50 groups.
        by unit, stated in the specification's section Spare cells.
      - Specification, section Spare cells; unit picture with the groups
        marked (run record *release-1.4*)
+
+Run ``release-1.4`` gave the figures that close each row. P1: the shift
+simulation passes all 16 chains of 1,010 to 1,011 flip-flops with the 132
+spares in them, the floorplan and scan check finds every scan flip-flop on
+exactly one chain, and the shift hops need 57 hold cells (51 in 1.3). P2: the
+farthest row site is 23.15 um from a group on the final layout, and the
+self-test with a group removed fails. P3: the spare check finds the four
+``reg_clk`` spares ahead of their chain's lockup latch and every spare's SE on
+the scan-enable tree. P4: the specification gives the ten regional groups'
+places with the 1.3 ranges of their units, and the release record shows the
+placement by unit with the groups marked.
