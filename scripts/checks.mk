@@ -215,7 +215,8 @@ selftest-spares: $(FLOW_BUILD)/6_detail_place.odb
 		$(spare_placed) > $(selftest_build)/spare_group_gone.def
 	@! grep -q 'u_spare_12\.' $(selftest_build)/spare_group_gone.def || { echo "selftest: the group was not removed"; exit 1; }
 	@$(call expect_failure,$(spare_check) $(selftest_build)/spare_group_gone.def,$(selftest_build)/spare_group_gone.log,group removed)
-	@grep -q '^FAIL  groups: 49 in the layout' $(selftest_build)/spare_group_gone.log
+	@grep -q '^FAIL  groups: .* (1 missing, first u_spare_12)' $(selftest_build)/spare_group_gone.log \
+		|| { echo "selftest: the removed group was not named"; exit 1; }
 	perl -0pe 's/\( u_spare_5\.u_nand2 A \) ?//; s/^(    - \S+ \( PIN reg_addr\[0\] \))/$$1 ( u_spare_5.u_nand2 A )/m' \
 		$(spare_placed) > $(selftest_build)/spare_input_moved.def
 	@grep -q 'PIN reg_addr\[0\] ) ( u_spare_5.u_nand2 A )' $(selftest_build)/spare_input_moved.def \
