@@ -466,8 +466,8 @@ swap at 45.84%, and with the spare check on the placed groups.
 Self-tests
 ----------
 
-``make -k check-selftest`` on the release build, after the hand-off: every
-own check failed as it should on its broken inputs (38 of them), among them
+``make -k check-selftest`` on the release build, after the hand-off: 35
+broken inputs failed their checks as they should, among them
 the new ones: the spare check on a copy of the placed design without
 ``u_spare_12``, the top-level equivalence on three changed copies (a credit
 reset, a spare flip-flop driving ``scan_out[0]``, a renamed group), the
@@ -478,7 +478,7 @@ the count of 50 groups in the failure line of the removed group, where the
 release has 64, after the spare check had failed as it should. The harness
 was corrected at commit e94df3e, and ``make selftest-spares`` on the same
 design then passed both broken copies (the removed group and a spare input
-moved onto ``reg_addr[0]``).
+moved onto ``reg_addr[0]``, the 36th bad input).
 
 What failed or went unchecked
 -----------------------------
