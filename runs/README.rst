@@ -60,6 +60,7 @@ Run                              Stage reached                WNS (ps)  TNS (ns)
 ``decimal-1.3`` (0481c3e)        sign-off timing and power    +25.3     0         +10.3   n/a       n/a    22,973 (49%)
 ``release-1.3`` (805abec)        whole ``make signoff``       +25.3     0         +10.3   0         0      22,973 (49%)
 ``release-1.3`` (805abec)        sign-off with release bars   +25.3     0         +10.3   0         0      22,973 (49%)
+``decimal-split`` (5d873ae)      decimal proof against 1.2    n/a       n/a       n/a     n/a       n/a    n/a (proved, 75 s)
 ``spares-8x5`` (fb8bee0)         detailed route, ECO stage    +16.4     0         +7.6    0         0      23,031 (49%)
 ``spares-8x5`` (fb8bee0)         whole sign-off, no record    +21.8     0         +8.8    0         0      23,031 (49%)
 ``spares-9x5``                   detailed route, ECO stage    +18.3     0         +8.4    0         0      n/a
