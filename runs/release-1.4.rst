@@ -439,6 +439,14 @@ checksums of the 1.0 hand-off (f18d505b... and 9bf1d19b...), so
     e17f3a413f9562f60d12b7aaca7cededb7f78844bd9be8c7673bab1145c943d4  galeforce_pce.scan_chains.txt
     75ee6c1517c3a718ae7c57d37c1c8450997470031b88590fa3d66ee4702862b2  galeforce_pce.spares.txt
 
+The GDS holds the time it was written in its library and structure headers,
+so a rebuild of the same layout differs from it in those bytes alone. Its
+checksum with those dates set to zero, taken from the hand-off file of this
+run by ``scripts/check_eco_base.py --content``, is what the base check of a
+metal-only change on 1.4 compares a rebuilt GDS with::
+
+    cc33770f45356f82622b27ce30c6ddd0aa393c44c827fad1ff67ce6a5b3d8d0a  galeforce_pce.gds (dates zeroed)
+
 Own checks
 ----------
 
