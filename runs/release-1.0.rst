@@ -56,6 +56,16 @@ The own checks of ``signoff-3`` passed except the trunk layers, and the
 abstract check with chip wires in the bands, the Liberty comparison and the
 clock figures are among them (record ``signoff-3``).
 
+Closed by the release
+---------------------
+
+Release 1.0 closed the power grid's V6 spacing and M7 width markers (1,995
+in ``signoff-2``, none in ``signoff-3``) and the static drop after that
+change, the account of the latency run, the counter mutant that survived in
+``signoff-2``, clock gating of the datapath registers, the placement picture
+by unit, the hand-off views and their checks, and the integration notes. The
+figures before and after are in record ``signoff-3``.
+
 Open at the release
 -------------------
 

@@ -237,6 +237,26 @@ Own checks
     PASS: scan_en setup at SS, 16235 SE pins timed, worst slack 6250.5 ps
     PASS: scan_en hold at FF, 16235 SE pins timed, worst slack 80.4 ps
 
+Closed by the release
+---------------------
+
+Release 1.2 closed the shift hold cells of the location-ordered chains, the
+scan-enable repair buffers, the rebuffering of the setup repairs after the
+tree and the untimed change of ``scan_en`` from shift to capture (design
+review, section Release 1.2). With the 1.1 RTL in ``rtl/``, ``make
+check-held-enable`` sweeps the held ``CONTROL`` write and passes, so the
+pending row ``reset_held_enable`` was closed before this release. Release 1.0
+keeps the defect.
+
+Rebuilding
+----------
+
+Release 1.2 is rebuilt by ``make signoff`` in a clean checkout of 481594d, at
+952 ps. Its figures stand under the name ``galeforce_pce_1_2`` in
+``runs/signoff.csv``. The limits were locked later at 870 ps and 2.2 mW a
+macro, so that rebuild passes the sign-off command's lock item only in a
+checkout where no lock is present.
+
 Not checked
 -----------
 

@@ -463,6 +463,22 @@ with a wrong separator (refused with exit code 2 at ``s1_error``) and the
 decimal converter with bit 0 of 10^16 set (a counterexample at the output
 cycle in 282 s).
 
+Closed by the release
+---------------------
+
+Release 1.3 closed timing at 870 ps with the placement's setup buffers
+removed from the flow, set the period once in the design file for every run,
+and bounded the listed utilization miss to figures below 47% (design review,
+section Release 1.3).
+
+Rebuilding
+----------
+
+Release 1.3 is rebuilt by ``make signoff`` in a clean checkout of 805abec.
+Its figures stand under the name ``galeforce_pce_1_3`` in
+``runs/signoff.csv``. The locked limits have not changed since, and that
+rebuild was not run again for release 1.4.
+
 Failed or not checked
 ---------------------
 

@@ -126,6 +126,40 @@ chain, for 823 ps of data delay, so the stage's carry logic bounds the clock.
 The worst hold endpoints are the register port's address inputs and scan
 shift paths between neighbouring flip-flops, each with about 10 ps.
 
+Clock gating
+------------
+
+Share of flip-flops behind a clock gate in the final netlist, by unit
+(``make check-clock-gating-final``, own check). The control registers, the
+register port and the reset synchronizers stay on the free clocks, as the
+specification's clock gating section gives. Gating the six units that loaded
+their data registers through enables took the workload power at TT from
+117.65 mW (run ``route-grid``) to 110.87 mW, both from the sign-off power
+check.
+
+=======================  ======  ======  ======  =====
+Unit                     Flops   Gated   Share   Gates
+=======================  ======  ======  ======  =====
+``lane_1.u_aligner_1``   735     733     99.7%   2
+``lane_1.u_decimal_1``   1,794   1,725   96.2%   9
+``u_aligner_0``          735     733     99.7%   2
+``u_aligner_ts``         739     737     99.7%   2
+``u_beat_buffer``        2,249   2,212   98.4%   134
+``u_classifier``         651     633     97.2%   2
+``u_control``            192     0       0.0%    0
+``u_core_reset_sync``    2       0       0.0%    0
+``u_decimal_0``          1,794   1,725   96.2%   9
+``u_ingress``            559     552     98.7%   2
+``u_merger``             1,161   1,149   99.0%   3
+``u_reg_reset_sync``     2       0       0.0%    0
+``u_register_port``      84      0       0.0%    0
+``u_result_fifo``        382     363     95.0%   1
+``u_scheduler``          3,298   2,645   80.2%   25
+``u_table_loader``       167     128     76.6%   4
+``u_timestamp``          1,484   1,283   86.5%   9
+**total**                16,028  14,618  91.2%   204
+=======================  ======  ======  ======  =====
+
 What failed or went unchecked
 -----------------------------
 
