@@ -50,20 +50,20 @@ galeforce_pce_1_3,setup_slack_ns,0.025273
 galeforce_pce_1_3,synth_cells,75709
 galeforce_pce_1_3,timed_endpoints,84356
 galeforce_pce_1_3,wire_length_um,692401
-galeforce_pce_eco,bench_bytes_per_cycle,32
-galeforce_pce_eco,bench_bytes_per_cycle_catchup,32
-galeforce_pce_eco,bench_bytes_per_cycle_clustered,31.542
-galeforce_pce_eco,bench_latency_cycles,20
-galeforce_pce_eco,cell_area_um2,14923.2
-galeforce_pce_eco,core_area_um2,46865.4
-galeforce_pce_eco,die_area_um2,48794.6
-galeforce_pce_eco,excepted_endpoints,241
-galeforce_pce_eco,exceptions,10
-galeforce_pce_eco,hold_slack_ns,0.00973
-galeforce_pce_eco,max_delays_ns,0.952
-galeforce_pce_eco,period_ns,0.952
-galeforce_pce_eco,power_mw,110.875
-galeforce_pce_eco,setup_slack_ns,0.046856
-galeforce_pce_eco,synth_cells,79450
-galeforce_pce_eco,timed_endpoints,68077
-galeforce_pce_eco,wire_length_um,702613
+galeforce_pce_eco_1_1,bench_bytes_per_cycle,32
+galeforce_pce_eco_1_1,bench_bytes_per_cycle_catchup,32
+galeforce_pce_eco_1_1,bench_bytes_per_cycle_clustered,31.542
+galeforce_pce_eco_1_1,bench_latency_cycles,20
+galeforce_pce_eco_1_1,cell_area_um2,14923.2
+galeforce_pce_eco_1_1,core_area_um2,46865.4
+galeforce_pce_eco_1_1,die_area_um2,48794.6
+galeforce_pce_eco_1_1,excepted_endpoints,241
+galeforce_pce_eco_1_1,exceptions,10
+galeforce_pce_eco_1_1,hold_slack_ns,0.00973
+galeforce_pce_eco_1_1,max_delays_ns,0.952
+galeforce_pce_eco_1_1,period_ns,0.952
+galeforce_pce_eco_1_1,power_mw,110.875
+galeforce_pce_eco_1_1,setup_slack_ns,0.046856
+galeforce_pce_eco_1_1,synth_cells,79450
+galeforce_pce_eco_1_1,timed_endpoints,68077
+galeforce_pce_eco_1_1,wire_length_um,702613
