@@ -407,6 +407,25 @@ latch, so a change of 1.1's kind needs no new latch. A change that reroutes
 nets must not shorten the chains' shift hops below their hold: the hold
 cells on them are cells of the base layers and stay in place.
 
+The change is described by an edit list with one line for each pin whose net
+changes, spare or not. A line gives the instance and pin as the DEF names
+them without its backslash escapes, then the net before and the net after the
+change, with ``-`` for an open pin. Lines that start with ``#`` are comments.
+A used spare's input goes from its group's tie net and its output from open,
+so those lines read, for example::
+
+    u_spare_2.u_aoi22 A1 _031986_ _036129_
+    u_spare_2.u_aoi22 Y - eco_revision_hit_n
+
+The spare check takes the used spares from the list when ``SPARE_EDIT_LIST``
+names it (``make check-spares`` and the hand-off spare list). Every listed pin
+must be on its new net, and every pin that the list does not name must be as
+inserted, so a used spare missing from the list fails, and so does a listed
+spare left on its ties. A tie cell and a spare flip-flop's clock, scan enable,
+scan input and output must not be listed. ``SPARE_BASE_DEF`` names the
+release's own DEF, on which each line's earlier net is checked. The spare list
+of such a hand-off ends each line with ``used`` or ``-``.
+
 Such a change is signed off against the release's routed database with the
 sign-off command's frozen-layout item: ``[frozen]`` with ``start`` set to the
 release's database, ``keep`` naming ``base_layers`` (the same cells in the
@@ -453,7 +472,8 @@ File                                   Target   Use
                                                 from the DEF by the spare check, which must
                                                 pass: one a line with instance, group, cell,
                                                 lower left corner in um, orientation, clock
-                                                and chain place of each flip-flop
+                                                and chain place of each flip-flop, and after
+                                                a metal-only change whether it uses the cell
 =====================================  =======  ===============================================
 
 The views folder also holds the DEF and database of the layout and a plain

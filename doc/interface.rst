@@ -8,14 +8,17 @@ signed coefficients at their column's scale, and timestamp fields become signed
 counters through a four-phase register port on its own clock. This document
 gives everything that can be observed at the ports, with ``LANES`` = 2.
 
-The text holds for releases 1.0, 1.1, 1.2 and 1.3. Release 1.2 is a new layout of
-the RTL of 1.1, so every rule given for 1.1 holds for 1.2 as well. Release 1.3
+The text holds for releases 1.0 to 1.4.1. Release 1.2 is a new layout of the
+RTL of 1.1, so every rule given for 1.1 holds for 1.2 as well. Release 1.3
 runs ``core_clk`` at 870 ps in place of 952 ps and keeps the function and the
 cycle behaviour of 1.2 at every port, so every rule given for 1.2 holds for it.
-Releases 1.0 and 1.1 differ in one case only, the ``ENABLE`` bit of a
-``CONTROL`` write served after both resets together (see `Requests after a
-core reset`_), and where a rule holds for some releases only the text names
-them. ``VERSION`` reads the same in all four.
+Release 1.4 adds spare cells and keeps the function and cycle behaviour of 1.3
+at every port, and release 1.4.1, a metal-only revision of 1.4, adds the
+read-only register ``REVISION`` and changes nothing else. Releases 1.0 and 1.1
+differ in one case only, the ``ENABLE`` bit of a ``CONTROL`` write served after
+both resets together (see `Requests after a core reset`_), and where a rule
+holds for some releases only the text names them. ``VERSION`` reads the same
+in all six.
 
 Ports
 -----
@@ -486,6 +489,11 @@ register-port reset changes none of them.
      - 0x00000000
      - slots with format error and fields beyond column 255, 32 bits,
        saturating, cleared by any write
+   * - 0x006
+     - ``REVISION``
+     - ro
+     - 0x00000001
+     - bits 7:0 metal revision, release 1.4.1 only
    * - 0x200 + 2c
      - ``DESC_LO[c]``
      - rw
@@ -510,6 +518,14 @@ register-port reset changes none of them.
 ``CONTROL`` reads back bits 1:0 as last written and ``CHARACTERS`` bits 15:0.
 Their other bits, and every bit of the read-only registers, read 0 and ignore
 writes.
+
+``REVISION`` gives the metal revision of the layout, which counts the
+metal-only changes made on the base layers of a release (*Galeforce-PCE
+specification*, section Metal revisions). It reads 1 in release 1.4.1, its
+bits 31:8 read 0, and writes are ignored. Releases 1.0 to 1.4 have no
+``REVISION``, and address 0x006 reads 0 there as every unmapped address does,
+which is their metal revision. ``VERSION`` does not tell 1.4.1 from 1.4, so
+software that must know reads ``REVISION``.
 
 Control and status
 ~~~~~~~~~~~~~~~~~~

@@ -16,7 +16,7 @@ are given in *Galeforce-PCE interface*. This document gives the design behind
 them: the pipeline and its latency, the memories, the clocks and resets, the
 floorplan and the throughput.
 
-The text holds for releases 1.0, 1.1 and 1.2. Release 1.1 is the layout of 1.0
+The text holds for releases 1.0 to 1.4.1. Release 1.1 is the layout of 1.0
 with one change to the register side, made as an ECO: a mark that the host has
 dropped its request since the core reset, taken into the core's test of a new
 request (see `Stale requests`_). Release 1.2 is a new layout of the RTL of 1.1,
@@ -25,7 +25,9 @@ layout keeps of 1.0. Release 1.3 runs ``core_clk`` at 870 ps with the
 behaviour of 1.2 at every port and the same stages in every unit; `Timing`_
 gives what changed inside the units for it. Release 1.4 adds spare cells for
 metal-only changes (see `Spare cells`_) and keeps the behaviour of 1.3 at
-every port. Where a rule holds for some releases only the text names them.
+every port. Release 1.4.1 is the first metal revision of 1.4 and adds the
+read-only register ``REVISION`` (see `Metal revisions`_). Where a rule holds
+for some releases only the text names them.
 Netlist and layout figures are those of release 1.0 unless `Timing`_ names
 release 1.3 or `Spare cells`_ release 1.4.
 
@@ -998,6 +1000,43 @@ site from a group's centre at most 25 um, every spare gate input and D on its
 own group's tie net, every spare output open, and every spare flip-flop on its
 clock root, on the scan-enable tree and in exactly one chain, the ``reg_clk``
 ones ahead of their chain's lockup latch.
+
+Metal revisions
+---------------
+
+A release number names the base layers of a layout. A change made in metal
+alone on those layers keeps the number and raises the metal revision, which is
+0 at each release of new base layers and counts the metal-only changes made on
+them since. Release 1.4.1 is revision 1 of 1.4. The register ``REVISION``
+reads the metal revision in bits 7:0 (*Galeforce-PCE interface*, section
+Register map), while ``VERSION`` keeps its value. Releases 1.0 to 1.4 read 0
+at its address.
+
+A metal revision is made as an ECO on the routed database of its base
+release, whose RTL and scripts stay as they are, so that make rebuilds that
+database:
+
+* The RTL change is a patch that make applies to a copy of the base RTL,
+  beside the patches of the testbench, the model, the vectors and the unit
+  benches, which run on the patched copies (``make eco-source-checks``).
+* The base and the copy are synthesized by the same script, and the registers
+  whose next state the patch changes are found by the equivalence checker on
+  the two netlists, registers paired by name. A patch that changes the RTL
+  and no register stops the change.
+* The new next-state logic of those registers is built from spare cells (see
+  `Spare cells`_) of the nearest groups, written as an edit list: which
+  existing nets drive which spare pins, and which net each used spare output
+  drives. The edit must rewire the data inputs of exactly the changed
+  registers.
+* The router connects the edit on M2 to M7 and V1 to V6 and holds every other
+  wire.
+* The revision is signed off with the limits of the base, and with a frozen
+  comparison against the rebuilt base database that holds its base layers,
+  pins and outline and names the spares taken into use.
+
+*Galeforce-PCE integration*, section Metal-only changes, gives what such a
+change may alter, how a spare gate or flip-flop is taken into use, and the
+frozen comparison's settings.
 
 Verification
 ------------

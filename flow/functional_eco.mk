@@ -1,7 +1,8 @@
 # functional ECO on the routed database of a release
-# Off unless ECO_PATCH_DIR names a folder with rtl.patch, and tb.patch where the
-# bench changes, written against rtl/ and tb/ as they built the base. The patches
-# are applied to copies under $(ECO_DIR), which are synthesized into a folder of
+# Off unless ECO_PATCH_DIR names a folder with rtl.patch, and a patch for each
+# other folder that changes (the bench, the tests and vectors, the model), all
+# written against the text that built the base. Every *.patch of the folder is
+# applied to copies under $(ECO_DIR), which are synthesized into a folder of
 # their own, so that the base build is never touched.
 ifneq ($(ECO_PATCH_DIR),)
 
@@ -13,24 +14,30 @@ ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_PATCHES := $(ECO_PATCH_DIR)/rtl.patch $(wildcard $(ECO_PATCH_DIR)/tb.patch)
+ECO_PATCHES := $(ECO_PATCH_DIR)/rtl.patch $(filter-out $(ECO_PATCH_DIR)/rtl.patch,$(sort $(wildcard $(ECO_PATCH_DIR)/*.patch)))
 ECO_SIGNOFF_CONFIG ?= signoff/$(TOP)_eco.toml
 
 .PHONY: eco-sources eco-synth
 
 # patched copies
-# A copy is rewritten only when its content changes, so that the synthesis
-# and the ECO stage behind it are not redone for a new date alone.
-$(ECO_SRC)/stamp: $(ECO_PATCHES) $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.v)
+# The copy holds the RTL, the benches, the tests with their vectors and the
+# model, and the design file, from which the unit benches take the period. A
+# copied file is rewritten only when its content changes, so that the
+# synthesis and the ECO stage behind it are not redone for a new date alone.
+ECO_SOURCE_FOLDERS := rtl tb tests model
+ECO_SOURCE_FILES := $(shell find $(ECO_SOURCE_FOLDERS) -type f -not -name '*.pyc') design.json
+
+# patches must apply exactly, with no fuzz
+$(ECO_SRC)/stamp: $(ECO_PATCHES) $(ECO_SOURCE_FILES)
 	rm -rf $(ECO_SRC)/next
 	mkdir -p $(ECO_SRC)/next
-	cp -r rtl tb $(ECO_SRC)/next/
+	cp -r $(ECO_SOURCE_FOLDERS) design.json $(ECO_SRC)/next/
 	for patch in $(ECO_PATCHES); do \
-		patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC)/next < $$patch || exit 1; \
+		patch -s -p1 -F 0 --no-backup-if-mismatch -d $(ECO_SRC)/next < $$patch || exit 1; \
 	done
 	sed 's#^rtl/#$(ECO_SRC)/rtl/#' $(ECO_SRC)/next/rtl/files.f > $(ECO_SRC)/next/rtl/files.f.new
 	mv $(ECO_SRC)/next/rtl/files.f.new $(ECO_SRC)/next/rtl/files.f
-	cd $(ECO_SRC)/next && find rtl tb -type f | while read file; do \
+	cd $(ECO_SRC)/next && find $(ECO_SOURCE_FOLDERS) design.json -type f -not -path '*/__pycache__/*' | while read file; do \
 		mkdir -p ../$$(dirname $$file); \
 		cmp -s $$file ../$$file || cp $$file ../$$file; \
 	done
@@ -38,6 +45,105 @@ $(ECO_SRC)/stamp: $(ECO_PATCHES) $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv tb/
 	touch $@
 
 eco-sources: $(ECO_SRC)/stamp
+
+# checks of the patched sources
+# The copy's model test, its generator against its vectors, and the register
+# port's unit bench on the copy's RTL, each by the copy's own script. Only the
+# cases of ECO_VECTOR_CASES may differ from the base's vectors.
+ECO_VECTOR_CASES ?= registers
+ECO_SOURCE_CHECKS := eco-model-test eco-vectors eco-unit-bench
+ECO_DESIGN ?= $(ECO_PATCH_DIR)/design.json
+ECO_BENCH_TESTS ?= registers
+
+.PHONY: eco-source-checks eco-model-test eco-vectors eco-unit-bench eco-bench eco-vectors-patch eco-sources-selftest
+eco-source-checks: $(ECO_SOURCE_CHECKS)
+
+# model test: source folder
+eco_model_test = $(PYTHON) $(1)/model/test_model.py
+
+# vectors: source folder of the generator, case folder
+define eco_vectors
+status=0; \
+	$(PYTHON) $(1)/model/gen_cases.py --check --output $(2) \
+		|| { echo "FAIL vectors: the generator of $(1) does not give $(2)"; status=1; }; \
+	outside=$$(diff -rq tests/cases $(2) | grep -v $(foreach case,$(ECO_VECTOR_CASES),-e '^Files tests/cases/$(case)/')); \
+	if [ -n "$$outside" ]; then echo "$$outside"; \
+		echo "FAIL vectors: $(2) differs from the base outside the cases $(ECO_VECTOR_CASES)"; status=1; fi; \
+	exit $$status
+endef
+
+# back unit benches: source folder, work folder
+eco_unit_bench = $(call unit_benches,BUILD_DIR=$(CURDIR)/$(2) $(1)/tests/unit/run_back.sh,$(2).log,^PASS back_,4)
+
+eco-model-test: $(ECO_SRC)/stamp
+	$(call eco_model_test,$(ECO_SRC))
+
+eco-vectors: $(ECO_SRC)/stamp
+	@$(call eco_vectors,$(ECO_SRC),$(ECO_SRC)/tests/cases)
+
+eco-unit-bench: $(ECO_SRC)/stamp
+	@mkdir -p $(ECO_DIR)
+	@$(call eco_unit_bench,$(ECO_SRC),$(ECO_DIR)/unit_back)
+
+# the top-level bench on the copy, the registers run unless ECO_BENCH_TESTS
+# names others (empty for every run of the design file)
+eco-bench: $(ECO_SRC)/stamp
+	BENCH_BUILD=$(ECO_DIR)/bench BENCH_DESIGN=$(ECO_DESIGN) tests/run_bench.sh $(ECO_BENCH_TESTS)
+
+# The vector patch is written by the copy's generator, and is rewritten only
+# when its content changes.
+eco_vectors_build := $(ECO_DIR)/vectors
+
+eco-vectors-patch: $(ECO_SRC)/stamp
+	rm -rf $(eco_vectors_build) && mkdir -p $(eco_vectors_build)
+	cp -r tests/cases $(eco_vectors_build)/cases
+	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --output $(eco_vectors_build)/cases
+	@$(call eco_vectors,$(ECO_SRC),$(eco_vectors_build)/cases)
+	for file in $$(cd tests/cases && find $(ECO_VECTOR_CASES) -type f | sort); do \
+		diff -u --label a/tests/cases/$$file --label b/tests/cases/$$file tests/cases/$$file $(eco_vectors_build)/cases/$$file; \
+		[ $$? -le 1 ] || exit 1; \
+	done > $(eco_vectors_build)/vectors.patch
+	cmp -s $(eco_vectors_build)/vectors.patch $(ECO_PATCH_DIR)/vectors.patch \
+		|| cp $(eco_vectors_build)/vectors.patch $(ECO_PATCH_DIR)/vectors.patch
+
+# bad inputs
+# A copy of the patched sources with REVISION at 2 in the RTL must fail the
+# register port bench, with the other back benches passing, and the top-level
+# bench's registers run; with REVISION at 2 in the model it must fail the model
+# test. The vectors must fail with the base's setup of the registers case, and
+# with one line changed in another case.
+eco_selftest := $(ECO_DIR)/selftest
+eco_broken := $(eco_selftest)/revision_2
+
+eco-sources-selftest: $(ECO_SRC)/stamp
+	rm -rf $(eco_selftest) && mkdir -p $(eco_selftest)
+	cp -r $(ECO_SRC) $(eco_broken)
+	rm -rf $(eco_broken)/model/__pycache__
+	sed "s/REVISION_VALUE = 32'd1;/REVISION_VALUE = 32'd2;/" $(ECO_SRC)/rtl/control_registers.v > $(eco_broken)/rtl/control_registers.v
+	sed 's/^REVISION_VALUE = 1$$/REVISION_VALUE = 2/' $(ECO_SRC)/model/galeforce_model.py > $(eco_broken)/model/galeforce_model.py
+	@test "$$(diff $(ECO_SRC)/rtl/control_registers.v $(eco_broken)/rtl/control_registers.v | grep -c '^>')" = 1 \
+		|| { echo "selftest: REVISION was not changed in exactly one line of the RTL"; exit 1; }
+	@test "$$(diff $(ECO_SRC)/model/galeforce_model.py $(eco_broken)/model/galeforce_model.py | grep -c '^>')" = 1 \
+		|| { echo "selftest: REVISION was not changed in exactly one line of the model"; exit 1; }
+	@$(call expect_failure,($(call eco_unit_bench,$(eco_broken),$(eco_selftest)/unit_back)),$(eco_selftest)/unit_back.out,unit benches with REVISION at 2)
+	@grep -q '^FAIL back_register_port_tb: [0-9]* errors' $(eco_selftest)/unit_back.log \
+		|| { echo "selftest: the register port bench did not report the errors"; exit 1; }
+	@test "$$(grep -c -E '^PASS back_(clock_gate|result_fifo|output_merger)_tb' $(eco_selftest)/unit_back.log)" = 3 \
+		|| { echo "selftest: a back bench that the change does not reach failed"; exit 1; }
+	@$(call expect_failure,BENCH_BUILD=$(eco_selftest)/bench BENCH_DESIGN=$(ECO_DESIGN) \
+		RTL_FILES="$$(sed 's#^$(ECO_SRC)/#$(eco_broken)/#' $(ECO_SRC)/rtl/files.f) $(eco_selftest)/bench/cells/asap7_cells.v" \
+		tests/run_bench.sh registers,$(eco_selftest)/bench.log,registers run with REVISION at 2)
+	@grep -q 'REVISION' $(eco_selftest)/bench/logs/test=registers,case=registers.log \
+		|| { echo "selftest: the registers run did not name REVISION"; exit 1; }
+	@$(call expect_failure,$(call eco_model_test,$(eco_broken)),$(eco_selftest)/model_test.log,model test with REVISION at 2)
+	cp -r $(ECO_SRC)/tests/cases $(eco_selftest)/base_setup
+	cp tests/cases/registers/setup.hex $(eco_selftest)/base_setup/registers/setup.hex
+	@$(call expect_failure,($(call eco_vectors,$(ECO_SRC),$(eco_selftest)/base_setup)),$(eco_selftest)/base_setup.log,registers setup of the base)
+	cp -r $(ECO_SRC)/tests/cases $(eco_selftest)/other_case
+	sed '1s/^2/1/' $(ECO_SRC)/tests/cases/reset/check.hex > $(eco_selftest)/other_case/reset/check.hex
+	@$(call expect_failure,($(call eco_vectors,$(ECO_SRC),$(eco_selftest)/other_case)),$(eco_selftest)/other_case.log,line changed in the reset case)
+	@grep -q 'differs from the base outside the cases' $(eco_selftest)/other_case.log \
+		|| { echo "selftest: the change outside the registers case was not named"; exit 1; }
 
 # synthesis of the patched copy, with the script and settings of the base
 # (the inner make builds the same file by the synthesis rule)

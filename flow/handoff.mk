@@ -70,12 +70,13 @@ $(HANDOFF_DIR)/$(TOP).scan_chains.txt: $(HANDOFF_VIEWS)/$(TOP).def scripts/scan_
 	@tail -n 2 $(HANDOFF_WORK)/scan_chains.log
 
 # spare cells for metal-only changes, with their places, clocks and chain
-# places, traced from the hand-off layout by the spare check, which must pass
+# places, traced from the hand-off layout by the spare check, which must pass;
+# with an edit list the cells it uses are marked
 $(HANDOFF_DIR)/$(TOP).spares.txt: $(HANDOFF_VIEWS)/$(TOP).def scripts/check_spares.py scripts/lefdef.py \
-		rtl/spare_group.v rtl/galeforce_pce.v flow/settings.tcl
+		rtl/spare_group.v rtl/galeforce_pce.v flow/settings.tcl $(SPARE_EDIT_LIST)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	rm -f $@.new
-	$(spare_check) $< --list $@.new > $(HANDOFF_WORK)/spares.log 2>&1 \
+	$(spare_check_edit) $< --list $@.new > $(HANDOFF_WORK)/spares.log 2>&1 \
 		|| { cat $(HANDOFF_WORK)/spares.log; rm -f $@.new; echo "handoff: the spare cells fail their check"; exit 1; }
 	mv $@.new $@
 	@tail -n 1 $(HANDOFF_WORK)/spares.log

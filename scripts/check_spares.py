@@ -477,7 +477,7 @@ def check_coverage(placed, layout, reach):
            f"from {group}, limit {reach:.1f} um", name="coverage")
 
 
-def check_ties(inserted, placed, layout):
+def check_ties(inserted, placed, layout, edits=None):
     levels = defaultdict(dict)
     tie_nets = {}
     wrong = []
@@ -497,7 +497,8 @@ def check_ties(inserted, placed, layout):
     for net, (group, instance, pin) in tie_nets.items():
         if layout.drivers(net) != [(instance, pin)] or layout.ports_on[net]:
             wrong.append(f"tie net {net} of {instance} has another driver or a port")
-        outside = [load for load, _ in layout.conns[net] if not load.startswith(group + ".")]
+        outside = [load for load, pin in layout.conns[net]
+                   if not load.startswith(group + ".") and not listed_on(edits, (load, pin), net)]
         if outside:
             wrong.append(f"tie net {net} of {group} reaches {outside[0]}")
 
@@ -507,44 +508,60 @@ def check_ties(inserted, placed, layout):
                 continue
             instance = f"{group}.{path}"
             pins = layout.signal_pins(instance, "INPUT") if cell["kind"] == "gate" else ["D"]
+            unlisted = ", and the edit list does not name it" if edits is not None else ""
             for pin in pins:
+                if edits and (instance, pin) in edits:
+                    continue
                 net = layout.net_of.get((instance, pin))
                 if net not in tie_nets:
-                    wrong.append(f"{instance} {pin} is on {net or 'no net'}, not on a tie net")
+                    wrong.append(f"{instance} {pin} is on {net or 'no net'}, not on a tie net{unlisted}")
                 elif tie_nets[net][0] != group:
-                    wrong.append(f"{instance} {pin} is on the tie net of {tie_nets[net][0]}")
+                    wrong.append(f"{instance} {pin} is on the tie net of {tie_nets[net][0]}{unlisted}")
                 elif net != levels[group].get(cell["pins"].get(pin)):
-                    wrong.append(f"{instance} {pin} is on {tie_nets[net][1]}, not on the tie of the RTL")
-    return tie_nets, wrong
+                    wrong.append(f"{instance} {pin} is on {tie_nets[net][1]}, not on the tie of the RTL{unlisted}")
+    return tie_nets, levels, wrong
 
 
-def report_ties(inserted, placed, layout):
-    tie_nets, wrong = check_ties(inserted, placed, layout)
+def report_ties(inserted, placed, layout, edits=None):
+    tie_nets, levels, wrong = check_ties(inserted, placed, layout, edits)
     gate_pins = sum(len(layout.signal_pins(f"{group}.{path}", "INPUT"))
                     for group in placed for path, cell in inserted[group].items() if cell["kind"] == "gate")
     flop_pins = sum(1 for group in placed for cell in inserted[group].values() if cell["kind"] == "flop")
+    listed = ""
+    if edits is not None:
+        moved = Counter(entry["kind"] for entry in edits.values() if entry["direction"] == "INPUT")
+        gate_pins -= moved["gate"]
+        flop_pins -= moved["flop"]
+        listed = f" ({moved['gate']} gate inputs and {moved['flop']} D pins of the edit list apart)"
     report(not wrong, f"ties: {gate_pins} gate inputs and {flop_pins} flip-flop D pins on their own group's "
-           f"tie net of the RTL's level, {len(tie_nets)} tie nets driven by their tie cell alone and "
+           f"tie net of the RTL's level{listed}, {len(tie_nets)} tie nets driven by their tie cell alone and "
            f"loading only their group" + (f" ({len(wrong)} wrong, first: {wrong[0]})" if wrong else ""))
+    return levels
 
 
-def check_outputs(inserted, placed, layout):
+def check_outputs(inserted, placed, layout, edits=None):
     wrong = []
     count = 0
+    listed = 0
     for group in sorted(placed, key=natural):
         for path, cell in inserted[group].items():
             if cell["kind"] != "gate":
                 continue
             instance = f"{group}.{path}"
             for pin in layout.signal_pins(instance, "OUTPUT"):
+                if edits and (instance, pin) in edits:
+                    listed += 1
+                    continue
                 count += 1
                 net = layout.net_of.get((instance, pin))
                 if net is None:
                     continue
                 others = [item for item in layout.conns[net] if item != (instance, pin)]
                 if others or layout.ports_on[net]:
-                    wrong.append(f"{instance} {pin} drives {others[0][0] if others else layout.ports_on[net][0]}")
+                    wrong.append(f"{instance} {pin} drives {others[0][0] if others else layout.ports_on[net][0]}"
+                                 + (", and the edit list does not name it" if edits is not None else ""))
     report(not wrong, f"outputs: {count} gate outputs open"
+           + (f" ({listed} of the edit list apart)" if edits is not None else "")
            + (f" ({len(wrong)} loaded, first {wrong[0]})" if wrong else ""))
 
 
@@ -672,18 +689,152 @@ def check_flops(inserted, placed, layout, settings):
     return clocks, {instance: found[0][:2] for instance, found in places.items() if len(found) == 1}
 
 
-def write_list(path, inserted, placed, layout, clocks, chain_places):
+# edit list
+
+def read_edit_list(path):
+    entries = {}
+    problems = []
+    count = 0
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        count += 1
+        if len(fields) != 4:
+            problems.append(f"line {number} has {len(fields)} fields, not 4")
+            continue
+        instance, pin, before, after = fields
+        entry = {"line": number, "before": None if before == "-" else before,
+                 "after": None if after == "-" else after}
+        if entry["before"] == entry["after"]:
+            problems.append(f"line {number} gives {instance} {pin} the same net in both releases")
+        elif (instance, pin) in entries:
+            first = entries[(instance, pin)]["line"]
+            problems.append(f"line {number} names {instance} {pin} again, after line {first}")
+        else:
+            entries[(instance, pin)] = entry
+    if not count:
+        problems.append("no line names a pin")
+    return entries, problems, count
+
+
+def is_open(layout, key):
+    # the router writes an unused output on a net of its own
+    net = layout.net_of.get(key)
+    return net is None or (len(layout.conns[net]) == 1 and not layout.ports_on[net])
+
+
+def on_net(layout, key, net):
+    return is_open(layout, key) if net is None else layout.net_of.get(key) == net
+
+
+def net_text(layout, key):
+    return "open" if is_open(layout, key) else layout.net_of[key]
+
+
+def listed_on(edits, key, net):
+    return bool(edits) and key in edits and edits[key]["after"] == net
+
+
+def check_edit_lines(entries, problems, count, inserted, placed, layout, base):
+    """Lines that name a signal pin of the layout, with the kind of cell and the pin's direction."""
+    spares = {f"{group}.{path}": (group, cell) for group in placed for path, cell in inserted[group].items()}
+    wrong = list(problems)
+    edits = {}
+    for (instance, pin), entry in sorted(entries.items(), key=lambda item: item[1]["line"]):
+        where = f"line {entry['line']}"
+        if instance not in layout.masters:
+            wrong.append(f"{where}: no instance {instance} in the layout")
+            continue
+        direction = layout.direction(instance, pin)
+        if pin not in layout.signal_pins(instance, "INPUT") + layout.signal_pins(instance, "OUTPUT"):
+            wrong.append(f"{where}: {instance} ({layout.masters[instance]}) has no signal pin {pin}")
+            continue
+        if base is not None and base.masters.get(instance) != layout.masters[instance]:
+            wrong.append(f"{where}: no {layout.masters[instance]} {instance} in the 1.4 DEF")
+            continue
+        group, cell = spares.get(instance, (None, None))
+        kind = cell["kind"] if cell else "other"
+        if kind == "tie":
+            wrong.append(f"{where}: {instance} is a tie cell, whose net stays")
+            continue
+        if kind == "flop" and pin != "D":
+            wrong.append(f"{where}: {instance} {pin}, where a spare flip-flop keeps its clock, scan enable and "
+                         "chain place and only its D moves")
+            continue
+        edits[(instance, pin)] = dict(entry, group=group, cell=cell, kind=kind, direction=direction)
+    # the list is short and written by hand, so every wrong line is named
+    report(not wrong, f"edit list: {len(edits)} of {count} lines read, each naming a signal pin of the layout"
+           + (f" ({len(wrong)} wrong: {'; '.join(wrong)})" if wrong else ""))
+    return edits
+
+
+def check_edit(edits, levels, layout):
+    used = set()
+    wrong = []
+    spare_pins = 0
+    moved = 0
+    for key, entry in sorted(edits.items(), key=lambda item: item[1]["line"]):
+        if entry["kind"] == "other":
+            continue
+        instance, pin = key
+        used.add(instance)
+        spare_pins += 1
+        where = f"{instance} {pin} (line {entry['line']})"
+        if entry["direction"] == "INPUT":
+            tie = levels[entry["group"]].get(entry["cell"]["pins"].get(pin))
+            if entry["before"] != tie:
+                wrong.append(f"{where} is listed on {entry['before'] or '-'} in 1.4, "
+                             f"not on the tie net {tie or '(none)'} of {entry['group']}")
+        elif entry["before"] is not None:
+            wrong.append(f"{where} is listed on {entry['before']} in 1.4, where spare outputs are open")
+        if on_net(layout, key, entry["after"]):
+            moved += 1
+        elif on_net(layout, key, entry["before"]):
+            still = f"its tie net {entry['before']}" if entry["direction"] == "INPUT" else "open"
+            wrong.append(f"{where} is still on {still}, not on {entry['after'] or '-'} as listed")
+        else:
+            wrong.append(f"{where} is on {net_text(layout, key)}, not on {entry['after'] or '-'} as listed")
+    report(not wrong, f"edit list: {moved} of {spare_pins} pins of {len(used)} used spare cells on their listed "
+           "nets, each input listed from its group's tie net of the RTL's level and each output from open"
+           + (f" ({len(wrong)} wrong, first: {wrong[0]})" if wrong else ""))
+
+    others = [(key, entry) for key, entry in sorted(edits.items(), key=lambda item: item[1]["line"])
+              if entry["kind"] == "other"]
+    wrong = [f"{key[0]} {key[1]} (line {entry['line']}) is on {net_text(layout, key)}, "
+             f"not on {entry['after'] or '-'} as listed" for key, entry in others
+             if not on_net(layout, key, entry["after"])]
+    report(not wrong, f"edit list: {len(others) - len(wrong)} of {len(others)} pins of other cells on their "
+           "listed nets" + (f" ({len(wrong)} wrong, first: {wrong[0]})" if wrong else ""))
+    return used
+
+
+def check_base(edits, base):
+    wrong = [f"{key[0]} {key[1]} (line {entry['line']}) is on {net_text(base, key)}, "
+             f"not on {entry['before'] or '-'} as listed"
+             for key, entry in sorted(edits.items(), key=lambda item: item[1]["line"])
+             if not on_net(base, key, entry["before"])]
+    report(not wrong, f"edit list: {len(edits) - len(wrong)} of {len(edits)} pins on their listed 1.4 nets "
+           f"in {base.path}" + (f" ({len(wrong)} wrong, first: {wrong[0]})" if wrong else ""))
+
+
+def write_list(path, inserted, placed, layout, clocks, chain_places, used=None, edit_name=None):
     units = layout.design.units
     lines = [f"# spare cells of {Path(layout.path).name}, traced by check_spares.py: instance, group, cell, "
              "lower left x and y in um, orientation, clock, scan chain and place from scan_in with lockup latches counted"]
+    if used is not None:
+        lines[0] += f", and use (used for a cell that {edit_name} connects, - for a free one)"
     for group in sorted(placed, key=natural):
         for cell_path in sorted(inserted[group], key=natural):
             instance = f"{group}.{cell_path}"
             component = layout.places[instance]
             x, y = (value / units for value in component["at"])
             chain, position = chain_places.get(instance, ("-", "-"))
-            lines.append(f"{instance} {group} {component['master']} {x:.3f} {y:.3f} {component['orient']} "
-                         f"{clocks.get(instance, '-')} {chain} {position}")
+            line = (f"{instance} {group} {component['master']} {x:.3f} {y:.3f} {component['orient']} "
+                    f"{clocks.get(instance, '-')} {chain} {position}")
+            if used is not None:
+                line += " used" if instance in used else " -"
+            lines.append(line)
     Path(path).write_text("\n".join(lines) + "\n")
     print(f"INFO  spare list: {len(lines) - 1} cells written to {path}")
 
@@ -698,6 +849,8 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="largest distance in um from a site to a group")
     parser.add_argument("--min-groups", type=int, required=True)
     parser.add_argument("--list", help="spare list to write")
+    parser.add_argument("--edit", help="edit list of a metal-only change, which names the used spares")
+    parser.add_argument("--base", help="DEF of the release that the edit list changes, to check its first net column")
     parser.add_argument("--known-miss", action="append", default=[], metavar="NAME=REASON",
                         help="an item that is known to fail, with its reason (coverage)")
     args = parser.parse_args()
@@ -707,6 +860,9 @@ def main():
             print(f"FAIL  cannot read the known miss '{entry}'")
             return 1
         known_misses[name] = reason
+    if args.base and not args.edit:
+        print("FAIL  --base needs --edit")
+        return 1
 
     try:
         settings = read_settings(args.settings)
@@ -717,6 +873,11 @@ def main():
         lef = lefdef.read_lefs(lefs)
         design = lefdef.read_def(args.def_file, want=("COMPONENTS", "PINS", "NETS"))
         layout = Layout(args.def_file, design, lef)
+        if args.edit:
+            entries, problems, count = read_edit_list(args.edit)
+        base = None
+        if args.base:
+            base = Layout(args.base, lefdef.read_def(args.base, want=("COMPONENTS", "PINS", "NETS")), lef)
     except (OSError, ReadError, lefdef.FormatError, IndexError, ValueError, KeyError) as error:
         print(f"FAIL  cannot read the inputs: {error}")
         print("FAIL: spare groups, inputs not read")
@@ -726,11 +887,19 @@ def main():
     try:
         placed = check_groups(inserted, layout, settings, args.min_groups)
         check_coverage(placed, layout, args.reach)
-        report_ties(inserted, placed, layout)
-        check_outputs(inserted, placed, layout)
+        edits = None
+        if args.edit:
+            edits = check_edit_lines(entries, problems, count, inserted, placed, layout, base)
+        levels = report_ties(inserted, placed, layout, edits)
+        check_outputs(inserted, placed, layout, edits)
+        used = None
+        if args.edit:
+            used = check_edit(edits, levels, layout)
+            if base is not None:
+                check_base(edits, base)
         clocks, chain_places = check_flops(inserted, placed, layout, settings)
         if args.list:
-            write_list(args.list, inserted, placed, layout, clocks, chain_places)
+            write_list(args.list, inserted, placed, layout, clocks, chain_places, used, Path(args.edit or "").name)
     except (OSError, ReadError, KeyError, ValueError, TypeError) as error:
         report(False, f"the check stopped: {error}")
 

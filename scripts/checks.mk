@@ -16,7 +16,7 @@ CHECK_MODES ?= func shift
 
 .PHONY: checks check-held-enable check-clock-gating-final check-clock-slew check-clock-layers check-m7 check-vt check-scan-verilator check-selftest \
 	selftest-layout selftest-clock-slew selftest-scan-verilator selftest-abstract selftest-floorplan \
-	check-abstract-1.0 selftest-abstract-1.0 check-spares selftest-spares
+	check-abstract-1.0 selftest-abstract-1.0 check-spares selftest-spares selftest-spares-edit
 
 checks: check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan check-clock-gating-final \
 	check-abstract-drc check-abstract-1.0 check-liberty clock-figures check-held-enable check-scan-enable \
@@ -119,7 +119,8 @@ expect_failure = $(1) > $(2) 2>&1; status=$$?; grep -E 'FAIL|MISMATCH|[1-9][0-9]
 check-selftest: selftest-layout selftest-clock-slew selftest-scan selftest-scan-verilator selftest-reset-x selftest-clock-gating \
 	selftest-floorplan selftest-abstract-drc selftest-abstract-1.0 selftest-liberty selftest-clock-figures \
 	selftest-inserted-cells selftest-scan-enable selftest-endpoint-kinds selftest-equiv-timestamp \
-	selftest-equiv-1.3 selftest-prove-decimal selftest-prove-decimal-split selftest-unit-back selftest-spares
+	selftest-equiv-1.3 selftest-prove-decimal selftest-prove-decimal-split selftest-unit-back selftest-spares \
+	selftest-spares-edit
 
 selftest-layout:
 	@mkdir -p $(selftest_build)
@@ -199,8 +200,17 @@ spare_check = $(PYTHON) scripts/check_spares.py --settings $(FLOW_SETTINGS) --gr
 	--top-rtl rtl/galeforce_pce.v --reach $(SPARE_REACH_UM) --min-groups $(SPARE_MIN_GROUPS) \
 	$(if $(SPARE_KNOWN_MISSES),--known-miss $(SPARE_KNOWN_MISSES))
 
+# used spares of a metal-only change
+# With an edit list the final layout's used spares must be on the listed nets
+# and every other spare as inserted. The placed design comes before the
+# change, so check-floorplan and selftest-spares keep to the groups as inserted.
+SPARE_EDIT_LIST ?=
+SPARE_BASE_DEF ?=
+spare_check_edit = $(spare_check) $(if $(SPARE_EDIT_LIST),--edit $(SPARE_EDIT_LIST)) \
+	$(if $(SPARE_BASE_DEF),--base $(SPARE_BASE_DEF))
+
 check-spares:
-	$(spare_check) $(LAYOUT_DEF)
+	$(spare_check_edit) $(LAYOUT_DEF)
 
 # the placed design must pass, and copies without one group, or with one
 # spare gate input moved onto a design net, must fail
@@ -223,6 +233,49 @@ selftest-spares: $(FLOW_BUILD)/6_detail_place.odb
 		|| { echo "selftest: the input was not moved"; exit 1; }
 	@$(call expect_failure,$(spare_check) $(selftest_build)/spare_input_moved.def,$(selftest_build)/spare_input_moved.log,spare input on a design net)
 	@grep -q '^FAIL  ties: .*u_spare_5.u_nand2 A is on reg_addr\[0\]' $(selftest_build)/spare_input_moved.log
+
+# The test edit list takes the AOI22 and an inverter of u_spare_2 into use on
+# nets of the control registers, and names the nets of the 1.4 layout, which
+# SPARE_EDIT_LAYOUT must be. Its copy rewired by the list must pass with the
+# list against the 1.4 layout and mark the two cells used. It must fail with
+# the inverter left out of the list, with the inverter listed but left on its
+# ties, with a line of three fields and a pin the cell lacks, and with a wrong
+# 1.4 net.
+SPARE_EDIT_LAYOUT ?= $(LAYOUT_DEF)
+spare_edit_list := tests/cases/spare_edit_list.txt
+spare_edit_selftest := $(selftest_build)/spare_edit
+spare_edit_def = $(PYTHON) tests/cases/spare_edit_def.py $(SPARE_EDIT_LAYOUT) $(1) $(spare_edit_selftest)/$(2)
+
+selftest-spares-edit: $(SPARE_EDIT_LAYOUT) $(spare_edit_list) tests/cases/spare_edit_def.py
+	rm -rf $(spare_edit_selftest)
+	mkdir -p $(spare_edit_selftest)
+	$(call spare_edit_def,$(spare_edit_list),edited.def)
+	$(spare_check) $(spare_edit_selftest)/edited.def --edit $(spare_edit_list) --base $(SPARE_EDIT_LAYOUT) \
+		--list $(spare_edit_selftest)/spares.txt > $(spare_edit_selftest)/edited.log 2>&1 \
+		|| { cat $(spare_edit_selftest)/edited.log; echo "selftest: the edited copy fails the spare check with its list"; exit 1; }
+	@grep '^PASS  edit list' $(spare_edit_selftest)/edited.log
+	@tail -n 1 $(spare_edit_selftest)/edited.log
+	@test "$$(grep -c ' used$$' $(spare_edit_selftest)/spares.txt)" = 2 \
+		&& grep -q '^u_spare_2\.u_inv_1 .* used$$' $(spare_edit_selftest)/spares.txt \
+		|| { echo "selftest: the spare list does not mark the two used cells"; exit 1; }
+	grep -v '^u_spare_2\.u_inv_1 ' $(spare_edit_list) > $(spare_edit_selftest)/inverter_unlisted.txt
+	@$(call expect_failure,$(spare_check) $(spare_edit_selftest)/edited.def --edit $(spare_edit_selftest)/inverter_unlisted.txt,$(spare_edit_selftest)/inverter_unlisted.log,used spare left out of the list)
+	@grep -q '^FAIL  ties: .*u_spare_2\.u_inv_1 A is on eco_read_data_0_next_n, not on a tie net, and the edit list does not name it' \
+		$(spare_edit_selftest)/inverter_unlisted.log || { echo "selftest: the unlisted inverter was not named"; exit 1; }
+	$(call spare_edit_def,$(spare_edit_selftest)/inverter_unlisted.txt,inverter_tied.def)
+	@$(call expect_failure,$(spare_check) $(spare_edit_selftest)/inverter_tied.def --edit $(spare_edit_list),$(spare_edit_selftest)/inverter_tied.log,listed spare left on its ties)
+	@grep -q '^FAIL  edit list: .*u_spare_2\.u_inv_1 A (line [0-9]*) is still on its tie net _022093_' \
+		$(spare_edit_selftest)/inverter_tied.log || { echo "selftest: the tied inverter was not named"; exit 1; }
+	{ sed 's/^\(u_spare_2\.u_inv_1 Y\) - /\1 /' $(spare_edit_list); echo 'u_spare_2.u_nand2 C _031986_ eco_read_data_0_next_n'; } \
+		> $(spare_edit_selftest)/bad_lines.txt
+	@$(call expect_failure,$(spare_check) $(spare_edit_selftest)/edited.def --edit $(spare_edit_selftest)/bad_lines.txt,$(spare_edit_selftest)/bad_lines.log,edit list with bad lines)
+	@grep -q '^FAIL  edit list: 6 of 8 lines read, .*(2 wrong: line 9 has 3 fields, not 4; line 11: u_spare_2\.u_nand2 .* has no signal pin C)' \
+		$(spare_edit_selftest)/bad_lines.log || { echo "selftest: the bad lines were not named"; exit 1; }
+	sed 's/ _073890_ eco_read_data_0_next$$/ _000033_ eco_read_data_0_next/' $(spare_edit_list) > $(spare_edit_selftest)/wrong_base.txt
+	@! cmp -s $(spare_edit_list) $(spare_edit_selftest)/wrong_base.txt || { echo "selftest: no 1.4 net was changed"; exit 1; }
+	@$(call expect_failure,$(spare_check) $(spare_edit_selftest)/edited.def --edit $(spare_edit_selftest)/wrong_base.txt --base $(SPARE_EDIT_LAYOUT),$(spare_edit_selftest)/wrong_base.log,wrong 1.4 net in the list)
+	@grep -q '^FAIL  edit list: .* is on _073890_, not on _000033_ as listed' $(spare_edit_selftest)/wrong_base.log \
+		|| { echo "selftest: the wrong 1.4 net was not named"; exit 1; }
 
 # clock gating
 # share of flip-flops behind a clock gate, by unit, on a synthesized or routed netlist
