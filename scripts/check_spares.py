@@ -786,8 +786,6 @@ def check_edit(edits, levels, layout):
             if entry["before"] != tie:
                 wrong.append(f"{where} is listed on {entry['before'] or '-'} in 1.4, "
                              f"not on the tie net {tie or '(none)'} of {entry['group']}")
-        elif entry["before"] is not None:
-            wrong.append(f"{where} is listed on {entry['before']} in 1.4, where spare outputs are open")
         if on_net(layout, key, entry["after"]):
             moved += 1
         elif on_net(layout, key, entry["before"]):
@@ -796,7 +794,7 @@ def check_edit(edits, levels, layout):
         else:
             wrong.append(f"{where} is on {net_text(layout, key)}, not on {entry['after'] or '-'} as listed")
     report(not wrong, f"edit list: {moved} of {spare_pins} pins of {len(used)} used spare cells on their listed "
-           "nets, each input listed from its group's tie net of the RTL's level and each output from open"
+           "nets, each input listed from its group's tie net of the RTL's level"
            + (f" ({len(wrong)} wrong, first: {wrong[0]})" if wrong else ""))
 
     others = [(key, entry) for key, entry in sorted(edits.items(), key=lambda item: item[1]["line"])
@@ -810,10 +808,16 @@ def check_edit(edits, levels, layout):
 
 
 def check_base(edits, base):
+    # a spare output is open in 1.4, on no net or on a net of its own, which
+    # the list may name
     wrong = [f"{key[0]} {key[1]} (line {entry['line']}) is on {net_text(base, key)}, "
              f"not on {entry['before'] or '-'} as listed"
              for key, entry in sorted(edits.items(), key=lambda item: item[1]["line"])
              if not on_net(base, key, entry["before"])]
+    wrong += [f"{key[0]} {key[1]} (line {entry['line']}) drives {entry['before']} in 1.4, where spare outputs are open"
+              for key, entry in sorted(edits.items(), key=lambda item: item[1]["line"])
+              if entry["kind"] != "other" and entry["direction"] == "OUTPUT" and entry["before"] is not None
+              and base.net_of.get(key) == entry["before"] and not is_open(base, key)]
     report(not wrong, f"edit list: {len(edits) - len(wrong)} of {len(edits)} pins on their listed 1.4 nets "
            f"in {base.path}" + (f" ({len(wrong)} wrong, first: {wrong[0]})" if wrong else ""))
 
