@@ -1,4 +1,6 @@
-# functional ECO on the routed database of a release
+# ECO on the routed database of a release
+# ECO_KIND is function for a change that adds cells (release 1.1), or metal
+# for a metal-only change on the spare cells (flow/metal_eco.mk).
 # Off unless ECO_PATCH_DIR names a folder with rtl.patch, and a patch for each
 # other folder that changes (the bench, the tests and vectors, the model), all
 # written against the text that built the base. Every *.patch of the folder is
@@ -16,6 +18,10 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_PATCHES := $(ECO_PATCH_DIR)/rtl.patch $(filter-out $(ECO_PATCH_DIR)/rtl.patch,$(sort $(wildcard $(ECO_PATCH_DIR)/*.patch)))
 ECO_SIGNOFF_CONFIG ?= signoff/$(TOP)_eco.toml
+ECO_KIND ?= function
+ifeq ($(filter function metal,$(ECO_KIND)),)
+$(error ECO_KIND must be function or metal)
+endif
 
 .PHONY: eco-sources eco-synth
 
@@ -154,6 +160,20 @@ endif
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
+ECO_FLOW := $(ECO_DIR)/flow
+
+# A metal-only change keeps the base's chains, takes its used spares from the
+# edit list in the spare check, and runs the checks of the patched sources.
+ifeq ($(ECO_KIND),metal)
+METAL_ECO_STAGE := 10_metal_eco
+METAL_ECO_EDIT ?= $(ECO_PATCH_DIR)/edit_list.txt
+ECO_CHAINS = $(ECO_BASE_FLOW)/scan_chains.txt
+ECO_PICTURE := $(ECO_FLOW)/views/$(TOP)_eco.png
+ECO_KIND_CHECKS := check-spares check-abstract-1.0 check-scan-enable
+ECO_KIND_SOURCE_CHECKS := $(ECO_SOURCE_CHECKS) check-eco-except
+ECO_KIND_CHECK_SETTINGS = SPARE_EDIT_LIST=$(METAL_ECO_EDIT) SPARE_BASE_DEF=$(ECO_BASE_VIEWS)/$(TOP).def
+endif
+
 # base check
 # The ECO starts from the base database as this checkout builds it, and its
 # views must equal those handed off with the base release.
@@ -161,19 +181,26 @@ ECO_BASE_FLOW := build/flow
 ECO_BASE_STAGE ?= $(VIEW_STAGE)
 ECO_BASE_CHAINS ?= $(ECO_BASE_FLOW)/scan_chains.txt
 ECO_BASE_VIEWS := $(ECO_BASE_FLOW)/views
-eco_base_check = $(PYTHON) scripts/check_eco_base.py --record $(ECO_BASE_RECORD) --require $(TOP).v $(TOP).gds --views $(1)
+eco_base_files := $(TOP).v $(TOP).lef $(TOP).pins $(TOP)_SS.lib $(TOP)_FF.lib $(TOP)_SS.spef $(TOP)_FF.spef $(TOP).gds
+eco_base_check = $(PYTHON) scripts/check_eco_base.py --record $(ECO_BASE_RECORD) --require $(eco_base_files) \
+	--only --views $(1)
 
 .PHONY: check-eco-base selftest-eco-base
 check-eco-base: views
 	@mkdir -p $(ECO_DIR)
 	$(call eco_base_check,$(ECO_BASE_VIEWS)) > $(ECO_DIR)/base_check.txt; status=$$?; cat $(ECO_DIR)/base_check.txt; exit $$status
 
-# a copy of the views with one byte of the netlist changed must fail
+# a copy of the views with one byte of the netlist changed must fail, and
+# must fail on the netlist alone
 selftest-eco-base: views
 	rm -rf $(ECO_DIR)/selftest_base && mkdir -p $(ECO_DIR)/selftest_base
-	cp $(addprefix $(ECO_BASE_VIEWS)/,$(TOP).v $(TOP).gds) $(ECO_DIR)/selftest_base/
+	cp $(addprefix $(ECO_BASE_VIEWS)/,$(eco_base_files)) $(ECO_DIR)/selftest_base/
 	printf '\n' >> $(ECO_DIR)/selftest_base/$(TOP).v
 	@$(call expect_failure,$(call eco_base_check,$(ECO_DIR)/selftest_base),$(ECO_DIR)/selftest_base.log,netlist changed by one byte)
+	@grep -q '^FAIL: $(TOP).v differs' $(ECO_DIR)/selftest_base.log && grep -q ', 1 differ or are missing' $(ECO_DIR)/selftest_base.log \
+		|| { echo "selftest: the changed base failed for another reason"; exit 1; }
+
+ifeq ($(ECO_KIND),function)
 
 # cones
 # Registers whose next state the patch changes, and the patched netlist's
@@ -193,7 +220,6 @@ eco-cones: $(ECO_CONES)
 # ECO stage on the routed base
 # Its stamp hashes the scripts, the cone list and the base's own stamp, as
 # the flow's stages do, so that it runs again only when one of them changes.
-ECO_FLOW := $(ECO_DIR)/flow
 ECO_STAGE := 10_function_eco
 eco_stage_inputs := flow/functional_eco.tcl flow/backend.tcl $(FLOW_SDC) $(ROUTER_HOOKS) $(ECO_HOOKS) $(ECO_CONES) \
 	$(ECO_BASE_CHAINS) $(ECO_BASE_FLOW)/$(ECO_BASE_STAGE).sha
@@ -214,18 +240,23 @@ $(ECO_FLOW)/$(ECO_STAGE).odb: $(ECO_FLOW)/$(ECO_STAGE).sha
 .PHONY: function-eco eco-views
 function-eco: $(ECO_FLOW)/$(ECO_STAGE).odb
 
+# layout picture with the cells that the ECO added ringed
+ECO_PICTURE := $(ECO_FLOW)/views/$(TOP)_eco.png
+$(ECO_PICTURE): $(ECO_FLOW)/views/$(TOP).gds $(ECO_FLOW)/views/$(TOP).def scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --gds $(ECO_FLOW)/views/$(TOP).gds --def $(ECO_FLOW)/views/$(TOP).def \
+		--changes $(ECO_FLOW)/$(ECO_STAGE).changes.txt --png $@
+
+ECO_CHAINS := $(ECO_FLOW)/scan_chains.txt
+
+endif
+
 # views of the ECO, by the same rules from the ECO database
 # The inner make gets the base stage by name, because it sets VIEW_STAGE to the ECO's.
 ECO_VIEW_DIR := $(ECO_FLOW)/views
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) VIEW_STAGE=$(ECO_STAGE) ECO_BASE_STAGE=$(ECO_BASE_STAGE)
-eco-views: function-eco
+ECO_VIEW_STAGE = $(if $(filter metal,$(ECO_KIND)),$(METAL_ECO_STAGE),$(ECO_STAGE))
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) VIEW_STAGE=$(ECO_VIEW_STAGE) ECO_BASE_STAGE=$(ECO_BASE_STAGE)
+eco-views: $(ECO_FLOW)/$(ECO_VIEW_STAGE).odb
 	$(ECO_MAKE) views picture worst-paths
-
-# layout picture with the cells that the ECO added ringed
-ECO_PICTURE := $(ECO_VIEW_DIR)/$(TOP)_eco.png
-$(ECO_PICTURE): $(ECO_VIEW_DIR)/$(TOP).gds $(ECO_VIEW_DIR)/$(TOP).def scripts/eco_picture.py
-	$(PYTHON_EXE) scripts/eco_picture.py --gds $(ECO_VIEW_DIR)/$(TOP).gds --def $(ECO_VIEW_DIR)/$(TOP).def \
-		--changes $(ECO_FLOW)/$(ECO_STAGE).changes.txt --png $@
 
 .PHONY: eco-picture
 eco-picture: eco-views
@@ -238,24 +269,24 @@ eco-picture: eco-views
 # the abstract and pin order, which must equal the base's.
 ECO_CHECKS_BUILD := $(ECO_DIR)/checks
 ECO_CHECKS := check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan \
-	check-clock-gating-final check-abstract-drc check-liberty clock-figures
+	check-clock-gating-final check-abstract-drc check-liberty clock-figures $(ECO_KIND_CHECKS)
 
 .PHONY: eco-signoff eco-checks eco-selftest check-eco-floorplan check-eco-abstract selftest-eco-abstract
-eco-signoff: eco-views eco-picture
+eco-signoff: eco-views eco-picture eco-paths
 	status=0; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D views=$(ECO_VIEW_DIR) -D synth_dir=$(ECO_SYNTH_DIR) \
 		-j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
-eco-checks: eco-views check-eco-floorplan check-eco-abstract
+eco-checks: eco-views check-eco-floorplan check-eco-abstract $(ECO_KIND_SOURCE_CHECKS)
 	$(ECO_MAKE) -k CHECKS_BUILD=$(ECO_CHECKS_BUILD) RESET_X_RTL=$(ECO_SRC)/rtl/files.f \
-		RESET_X_MODELS="$(ECO_SRC)/tb/models/*.v" $(ECO_CHECKS)
+		RESET_X_MODELS="$(ECO_SRC)/tb/models/*.v" $(ECO_KIND_CHECK_SETTINGS) $(ECO_CHECKS)
 
-check-eco-floorplan: function-eco
+check-eco-floorplan: $(ECO_FLOW)/$(ECO_VIEW_STAGE).odb
 	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --pin-order flow/pin_order.cfg \
-		--sized $(ECO_BASE_FLOW)/3_scan_swap.def --chains $(ECO_FLOW)/scan_chains.txt \
-		--known-miss $(FLOORPLAN_KNOWN_MISSES) $(ECO_FLOW)/$(ECO_STAGE).def
+		--sized $(ECO_BASE_FLOW)/3_scan_swap.def --chains $(ECO_CHAINS) \
+		--known-miss $(FLOORPLAN_KNOWN_MISSES) $(ECO_FLOW)/$(ECO_VIEW_STAGE).def
 
 eco_abstract_files := $(TOP).lef $(TOP).pins
 define compare_abstract
@@ -281,6 +312,6 @@ eco-selftest: selftest-eco-base selftest-eco-abstract
 # hand-off set of the ECO, by the same rules from the ECO database
 .PHONY: eco-handoff
 eco-handoff: eco-views
-	$(ECO_MAKE) handoff-files
+	$(ECO_MAKE) $(ECO_KIND_CHECK_SETTINGS) handoff-files
 
 endif

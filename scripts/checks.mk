@@ -20,7 +20,8 @@ CHECK_MODES ?= func shift
 
 checks: check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan check-clock-gating-final \
 	check-abstract-drc check-abstract-1.0 check-liberty clock-figures check-held-enable check-scan-enable \
-	equiv-timestamp equiv-1.3 check-decimal-unit prove-decimal-split check-unit-benches check-spares
+	equiv-timestamp equiv-1.3 check-decimal-unit prove-decimal-split check-unit-benches check-spares \
+	$(if $(ECO_PATCH_DIR),eco-source-checks)
 
 # both resets across a held CONTROL write at each of 60 offsets, a run that
 # the sign-off bench does not hold
@@ -120,7 +121,7 @@ check-selftest: selftest-layout selftest-clock-slew selftest-scan selftest-scan-
 	selftest-floorplan selftest-abstract-drc selftest-abstract-1.0 selftest-liberty selftest-clock-figures \
 	selftest-inserted-cells selftest-scan-enable selftest-endpoint-kinds selftest-equiv-timestamp \
 	selftest-equiv-1.3 selftest-prove-decimal selftest-prove-decimal-split selftest-unit-back selftest-spares \
-	selftest-spares-edit
+	selftest-spares-edit $(if $(ECO_PATCH_DIR),eco-selftest eco-sources-selftest)
 
 selftest-layout:
 	@mkdir -p $(selftest_build)
