@@ -36,7 +36,9 @@ endef
 
 .PHONY: eco-registers selftest-eco-registers
 
-$(ECO_REGISTERS): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_SRC)/stamp tools/eco_registers.py
+# The copy's stamp is order-only: it is touched at every copy, and the list
+# follows the two netlists, which change only with the content of their RTL.
+$(ECO_REGISTERS): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) tools/eco_registers.py | $(ECO_SRC)/stamp
 	@$(call eco_registers,$(call eco_registers_real,$(ECO_DIR)/registers),$(SYNTH_NETLIST),$(ECO_SYNTH_NETLIST),$(ECO_SRC)/rtl,$@)
 
 eco-registers: $(ECO_REGISTERS)
