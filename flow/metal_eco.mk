@@ -11,14 +11,15 @@ metal_eco_stage_inputs := flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal
 	scripts/held_wiring.py scripts/edit_registers.py $(METAL_ECO_EDIT) $(ECO_BASE_FLOW)/$(ECO_BASE_STAGE).sha
 metal_eco_base_def = $(ECO_BASE_FLOW)/$(ECO_BASE_STAGE).def
 
-$(ECO_FLOW)/$(METAL_ECO_STAGE).sha: $(ECO_BASE_FLOW)/$(ECO_BASE_STAGE).odb FORCE
+$(ECO_FLOW)/$(METAL_ECO_STAGE).sha: $(ECO_BASE_FLOW)/$(ECO_BASE_STAGE).odb $(ECO_REGISTERS) FORCE
 	@mkdir -p $(ECO_FLOW)
-	@cat $(FLOW_SETTINGS) $(metal_eco_stage_inputs) | sha256sum > $@.new
+	@cat $(FLOW_SETTINGS) $(metal_eco_stage_inputs) $(ECO_REGISTERS) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The base must equal the release's hand-off, and the registers that the edit
-# list changes must be those whose next state the RTL patch changes.
-$(ECO_FLOW)/$(METAL_ECO_STAGE).odb: $(ECO_FLOW)/$(METAL_ECO_STAGE).sha $(ECO_REGISTERS)
+# list changes must be those whose next state the RTL patch changes. The
+# stamp hashes the register list, which is rewritten whenever a netlist is.
+$(ECO_FLOW)/$(METAL_ECO_STAGE).odb: $(ECO_FLOW)/$(METAL_ECO_STAGE).sha
 	$(MAKE) --no-print-directory check-eco-base
 	$(PYTHON) scripts/edit_registers.py --edit $(METAL_ECO_EDIT) --changed $(ECO_REGISTERS)
 	@rm -f $@
