@@ -644,3 +644,88 @@ self-test with a group removed fails. P3: the spare check finds the four
 the scan-enable tree. P4: the specification gives the ten regional groups'
 places with the 1.3 ranges of their units, and the release record shows the
 placement by unit with the groups marked.
+
+Release 1.4.1 (metal-only revision change)
+------------------------------------------
+
+Release 1.4.1 adds the read-only register ``REVISION`` at local address 0x006
+to release 1.4 as a change in metal alone, on the spare cells that 1.4 placed.
+Timing and the crossings were found to hold: the new logic feeds
+``u_control.read_data``, a ``core_clk`` register one cycle after
+``access_addr``, and no gate lands on the crossing into ``reg_clk``. The first
+plan gave ``VERSION`` a revision field; the review led to the register of its
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - With the RTL patched alone, the register run still fails on the
+       vectors in ``tests/cases/registers/``, which read the old values, since
+       the copies held only the RTL and the bench and the bench opens the
+       vectors by a fixed path. The model and the register port's unit bench
+       hold the old map too.
+     - serious
+     - Every file that the change touches is a patch in ``eco/``: RTL,
+       testbench, vectors, model and unit bench. Make applies them to copies,
+       the patched generator must give the patched vectors, and the patched
+       bench and ``eco/design.json`` read the copied vectors.
+     - The ECO level's bench and gate-level runs; ``make eco-source-checks``
+       (model test, vectors, unit bench on the copies), seen failing with
+       ``REVISION`` at 2
+   * - M2
+     - A used spare's open output on M1 needs a new V1 via for its load, and
+       the frozen comparison counts that via on M1 and V1 whatever its net,
+       so freezing the lower layers with no exception fails every metal-only
+       change, while freezing M2 to M7 alone would leave the signal routing
+       free.
+     - serious
+     - The frozen comparison names every routing and via layer, and its
+       exceptions are exactly the nets that the change routes; the cells' own
+       M1 stays under ``base_layers``.
+     - The ECO level's ``frozen`` check under the release bars; ``make
+       check-eco-except``, seen failing with one net left out
+   * - M3
+     - Finding the changed registers by comparing next states over random
+       states misses the one changed address in about 95% of runs, writes an
+       empty edit and passes.
+     - serious
+     - The changed registers are found by the equivalence checker on the 1.4
+       and the patched synthesized netlists, registers paired by name; the
+       stage stops when the patch changes the RTL and no register changed, and
+       the edit list must rewire the data inputs of exactly those registers.
+     - ``make eco-registers`` naming ``u_control.read_data[0]``; its
+       self-test with a comment-only patch; ``scripts/edit_registers.py``,
+       seen failing against another register
+   * - M4
+     - The rebuilt base's GDS carries new dates in its headers, so its raw
+       checksum never equals the hand-off's, the base check fails and the
+       change never starts.
+     - serious
+     - The base is compared by the netlist, LEF, pin order, Liberty and SPEF
+       checksums of the 1.4 record, and the GDS by its checksum with the dates
+       zeroed, which the 1.4 record now lists.
+     - ``make check-eco-base`` ahead of the stage, seen failing with the
+       netlist changed by one byte
+   * - M5
+     - Changing ``VERSION`` to carry the revision breaks software that derives
+       the lane count from it, or that compares the whole word.
+     - serious
+     - ``VERSION`` keeps its value and meaning; ``REVISION`` at 0x006 reads the
+       metal revision, and 1.0 to 1.4 read 0 there as at every unmapped
+       address. The bench's unmapped list drops 0x006.
+     - The ECO level's register run reading ``REVISION`` and ``VERSION``
+   * - M6
+     - ``runs/signoff.csv`` holds the 1.1 ECO level's figures under the name
+       that the new level takes, so its release run's record check compares
+       with another design.
+     - minor
+     - The 1.1 rows move under ``galeforce_pce_eco_1_1`` before the new level
+       records.
+     - The release run's ``record`` check on the ECO level
