@@ -34,13 +34,14 @@ $(ECO_FLOW)/$(METAL_ECO_STAGE).odb: $(ECO_FLOW)/$(METAL_ECO_STAGE).sha
 		$(ROUTER) -exit flow/metal_eco_route.tcl > $(ECO_FLOW)/$(METAL_ECO_STAGE)_route.log 2>&1 \
 		|| { tail -n 20 $(ECO_FLOW)/$(METAL_ECO_STAGE)_route.log; exit 1; }
 	@grep -E "^Total wire length =|^Total number of vias|Number of violations" $(ECO_FLOW)/$(METAL_ECO_STAGE)_route.log | tail -n 3
-	$(PYTHON) scripts/held_wiring.py splice --patched $(ECO_FLOW)/$(METAL_ECO_STAGE)_patched.def \
-		--held $(ECO_FLOW)/$(METAL_ECO_STAGE)_held.def --routed $(ECO_FLOW)/$(METAL_ECO_STAGE)_routed.def \
-		--nets $(ECO_FLOW)/edited_nets.txt --output $(ECO_FLOW)/$(METAL_ECO_STAGE)_spliced.def
-	FLOW_BUILD=$(ECO_FLOW) ECO_SPLICED_DEF=$(ECO_FLOW)/$(METAL_ECO_STAGE)_spliced.def \
-		ECO_BASE_CELLS=$$(awk '/^COMPONENTS/ { print $$2 }' $(metal_eco_base_def)) \
+	$(PYTHON) scripts/held_wiring.py route-check --held $(ECO_FLOW)/$(METAL_ECO_STAGE)_held.def \
+		--routed $(ECO_FLOW)/$(METAL_ECO_STAGE)_routed.def --nets $(ECO_FLOW)/edited_nets.txt \
+		--output $(ECO_FLOW)/$(METAL_ECO_STAGE)_routing.txt
+	FLOW_BUILD=$(ECO_FLOW) ECO_ROUTING=$(ECO_FLOW)/$(METAL_ECO_STAGE)_routing.txt \
 		$(ROUTER) -exit flow/metal_eco_finish.tcl > $(ECO_FLOW)/$(METAL_ECO_STAGE).log 2>&1 \
 		|| { tail -n 20 $(ECO_FLOW)/$(METAL_ECO_STAGE).log; exit 1; }
+	$(PYTHON) scripts/held_wiring.py compare --base $(metal_eco_base_def) --final $(ECO_FLOW)/$(METAL_ECO_STAGE).def \
+		--routing $(ECO_FLOW)/$(METAL_ECO_STAGE)_routing.txt --nets $(ECO_FLOW)/edited_nets.txt
 	@grep -E "^router markers" $(ECO_FLOW)/$(METAL_ECO_STAGE).log
 
 # the sign-off configuration's frozen exceptions must be exactly the nets that
@@ -61,8 +62,8 @@ selftest-eco-except: $(ECO_FLOW)/$(METAL_ECO_STAGE).odb
 eco-selftest: selftest-eco-except
 
 # the edit list checked against a register list that names another register
-# must fail, and the splice must fail when the routed scratch design has one
-# held wire moved
+# must fail, and the held-wiring checks must fail when the routed scratch
+# design, or the final layout, has one wire of a held net moved
 .PHONY: selftest-edit-registers selftest-held-wiring
 selftest-edit-registers: $(ECO_REGISTERS)
 	@mkdir -p $(ECO_DIR)/selftest_edit_registers
@@ -76,11 +77,19 @@ selftest-held-wiring: $(ECO_FLOW)/$(METAL_ECO_STAGE).odb
 	awk '/^SPECIALNETS/ { inside = 1 } inside && !done && /^ *\+ ROUTED M2 / { sub(/\( [0-9]+ /, "( 1 "); done = 1 } { print }' \
 		$(ECO_FLOW)/$(METAL_ECO_STAGE)_routed.def > $(ECO_DIR)/selftest_held/routed.def
 	! cmp -s $(ECO_FLOW)/$(METAL_ECO_STAGE)_routed.def $(ECO_DIR)/selftest_held/routed.def
-	@$(call expect_failure,$(PYTHON) scripts/held_wiring.py splice --patched $(ECO_FLOW)/$(METAL_ECO_STAGE)_patched.def \
-		--held $(ECO_FLOW)/$(METAL_ECO_STAGE)_held.def --routed $(ECO_DIR)/selftest_held/routed.def \
-		--nets $(ECO_FLOW)/edited_nets.txt --output $(ECO_DIR)/selftest_held/spliced.def,$(ECO_DIR)/selftest_held/splice.log,held wire moved)
-	@grep -q 'held nets changed in routing' $(ECO_DIR)/selftest_held/splice.log \
+	@$(call expect_failure,$(PYTHON) scripts/held_wiring.py route-check --held $(ECO_FLOW)/$(METAL_ECO_STAGE)_held.def \
+		--routed $(ECO_DIR)/selftest_held/routed.def --nets $(ECO_FLOW)/edited_nets.txt \
+		--output $(ECO_DIR)/selftest_held/routing.txt,$(ECO_DIR)/selftest_held/route_check.log,held wire moved in routing)
+	@grep -q 'held nets changed in routing' $(ECO_DIR)/selftest_held/route_check.log \
 		|| { echo "selftest: the moved wire failed for another reason"; exit 1; }
+	awk '/^NETS/ { inside = 1 } inside && !done && /^ *\+ ROUTED M2 \( [0-9]+ / { sub(/\( [0-9]+ /, "( 1 "); done = 1 } { print }' \
+		$(ECO_FLOW)/$(METAL_ECO_STAGE).def > $(ECO_DIR)/selftest_held/final.def
+	! cmp -s $(ECO_FLOW)/$(METAL_ECO_STAGE).def $(ECO_DIR)/selftest_held/final.def
+	@$(call expect_failure,$(PYTHON) scripts/held_wiring.py compare --base $(metal_eco_base_def) \
+		--final $(ECO_DIR)/selftest_held/final.def --routing $(ECO_FLOW)/$(METAL_ECO_STAGE)_routing.txt \
+		--nets $(ECO_FLOW)/edited_nets.txt,$(ECO_DIR)/selftest_held/compare.log,wire of a held net moved in the final layout)
+	@grep -q 'differs from the base' $(ECO_DIR)/selftest_held/compare.log \
+		|| { echo "selftest: the moved final wire failed for another reason"; exit 1; }
 
 eco-selftest: selftest-edit-registers selftest-held-wiring
 

@@ -7,9 +7,12 @@ shapes as special wires. The router treats special wiring as fixed, so in the
 scratch design it can route the edited nets alone and must keep clear of
 every other wire and via.
 
-splice: put the edited nets' wiring from the routed scratch DEF into the
-patched DEF, which keeps every other net as the base wrote it, and check that
-the router left the held wiring as it was.
+route-check: check that the router left the held wiring as it was, and
+write the edited nets' new wiring for the stage to add to the patched
+database.
+
+compare: check the final DEF against the base stage's: every net outside the
+edit as the base has it, the edited nets as the router left them.
 """
 import argparse
 import re
@@ -229,28 +232,33 @@ def hold(args):
     return 0
 
 
-def routed_statements(path):
+def statements_of(path):
     lines = open(path).readlines()
     found = sections(lines)
     return (dict((unescape(name), text) for name, text in net_statements(lines, *found["NETS"])),
             dict((unescape(name), text) for name, text in net_statements(lines, *found["SPECIALNETS"])))
 
 
-def splice(args):
-    edited = read_nets(args.nets)
-    routed_nets, routed_special = routed_statements(args.routed)
-    held_nets, held_special = routed_statements(args.held)
+def routing_of(text):
+    """the routing tokens of a net statement, empty when it has none"""
+    parts = re.split(r"\+\s+ROUTED\b", text, maxsplit=1)
+    return parts[1].replace(";", " ").split() if len(parts) > 1 else []
 
+
+def route_check(args):
+    """the held wiring unchanged by routing, and the edited nets' new wiring"""
+    edited = read_nets(args.nets)
+    routed_nets, routed_special = statements_of(args.routed)
+    held_nets, held_special = statements_of(args.held)
     failures = []
     for name in sorted(edited):
-        text = routed_nets.get(name)
-        if text is None:
+        if name not in routed_nets:
             failures.append(f"edited net {name} is missing from the routed scratch DEF")
-        elif not re.search(r"\+\s+ROUTED\b", text):
+        elif not routing_of(routed_nets[name]):
             failures.append(f"edited net {name} has no wiring after routing")
-    changed = [name for name in held_special if routed_special.get(name) != held_special[name]]
     if sorted(routed_special) != sorted(held_special):
         failures.append("the routed scratch DEF has other special nets than the held one")
+    changed = [name for name in held_special if routed_special.get(name) != held_special[name]]
     if changed:
         failures.append(f"{len(changed)} held nets changed in routing, first {', '.join(sorted(changed)[:5])}")
     extra = sorted(set(routed_nets) - edited)
@@ -260,24 +268,54 @@ def splice(args):
         for failure in failures:
             print(f"FAIL: {failure}")
         return 1
-
-    lines = open(args.patched).readlines()
-    found = sections(lines)
-    start, end = found["NETS"]
-    replaced = 0
     with open(args.output, "w") as out:
-        out.writelines(lines[:start + 1])
-        for name, text in net_statements(lines, start, end):
-            if unescape(name) in edited:
-                out.write(routed_nets[unescape(name)])
-                replaced += 1
-            else:
-                out.write(text)
-        out.writelines(lines[end:])
-    if replaced != len(edited):
-        print(f"FAIL: {replaced} of {len(edited)} edited nets spliced")
+        for name in sorted(edited):
+            out.write(name + "\t" + " ".join(routing_of(routed_nets[name])) + "\n")
+    print(f"routed: {len(edited)} edited nets written to {args.output}; "
+          f"held nets unchanged in routing: {len(held_special)}")
+    return 0
+
+
+def compare(args):
+    """the final layout against the base: edited nets as routed, all else as it was"""
+    edited = read_nets(args.nets)
+    base_nets, base_special = statements_of(args.base)
+    final_nets, final_special = statements_of(args.final)
+    routed = {}
+    for line in open(args.routing):
+        name, _, tokens = line.rstrip("\n").partition("\t")
+        routed[name] = tokens.split()
+    failures = []
+    for name in sorted(edited):
+        if name not in final_nets:
+            failures.append(f"edited net {name} is missing from the final DEF")
+        elif routing_of(final_nets[name]) != routed.get(name):
+            failures.append(f"edited net {name} is not wired as the router left it")
+    same = 0
+    for name, text in base_nets.items():
+        if name in edited:
+            continue
+        if name not in final_nets:
+            if routing_of(text):
+                failures.append(f"net {name} of the base, which has wiring, is missing from the final DEF")
+            continue
+        if final_nets[name] != text:
+            failures.append(f"net {name} differs from the base")
+        else:
+            same += 1
+    added = sorted(set(final_nets) - set(base_nets) - edited)
+    if added:
+        failures.append(f"nets outside the edit list were added: {', '.join(added[:5])}")
+    if base_special != final_special:
+        failures.append("the special nets differ from the base")
+    if failures:
+        for failure in failures[:20]:
+            print(f"FAIL: {failure}")
+        print(f"FAIL: {len(failures)} differences from the base outside the edit, or in the edit's wiring")
         return 1
-    print(f"spliced: {replaced} edited nets; held nets unchanged in routing: {len(held_special)}")
+    removed = len([name for name in base_nets if name not in final_nets and name not in edited])
+    print(f"PASS: {same} nets and {len(final_special)} special nets as in the base, {len(edited)} edited nets "
+          f"as routed, {removed} nets left without pins removed")
     return 0
 
 
@@ -290,14 +328,18 @@ def main():
     hold_parser.add_argument("--tech-lef", required=True)
     hold_parser.add_argument("--dbu", type=int, default=1000)
     hold_parser.add_argument("--output", required=True, help="scratch DEF")
-    splice_parser = commands.add_parser("splice")
-    splice_parser.add_argument("--patched", required=True)
-    splice_parser.add_argument("--held", required=True, help="scratch DEF before routing")
-    splice_parser.add_argument("--routed", required=True, help="scratch DEF after routing")
-    splice_parser.add_argument("--nets", required=True)
-    splice_parser.add_argument("--output", required=True)
+    check_parser = commands.add_parser("route-check")
+    check_parser.add_argument("--held", required=True, help="scratch DEF before routing")
+    check_parser.add_argument("--routed", required=True, help="scratch DEF after routing")
+    check_parser.add_argument("--nets", required=True)
+    check_parser.add_argument("--output", required=True, help="edited nets' wiring, one net a line")
+    compare_parser = commands.add_parser("compare")
+    compare_parser.add_argument("--base", required=True, help="DEF of the base stage")
+    compare_parser.add_argument("--final", required=True, help="DEF of the change")
+    compare_parser.add_argument("--routing", required=True, help="edited nets' wiring from route-check")
+    compare_parser.add_argument("--nets", required=True)
     args = parser.parse_args()
-    return hold(args) if args.command == "hold" else splice(args)
+    return {"hold": hold, "route-check": route_check, "compare": compare}[args.command](args)
 
 
 if __name__ == "__main__":
