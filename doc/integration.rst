@@ -441,9 +441,12 @@ views of release 1.1 are written from the ECO database, with the LEF abstract
 and pin order of 1.0. Those of release 1.2 are written from its own database,
 and ``make check-abstract-1.0`` compares its LEF abstract and pin order with
 the checksums of the 1.0 hand-off.
-``make handoff`` runs ``make views``, then copies the chip's set into
+``make handoff-base`` runs ``make views``, then copies the chip's set into
 ``build/flow/handoff``, writes the files the views lack and lists the
-checksums in ``SHA256SUMS``.
+checksums in ``SHA256SUMS``. ``make handoff`` does the same for release
+1.4.1 from the database of its metal-only change, into
+``build/eco/flow/handoff``, with the spares that the change uses marked in the
+spare list; ``make handoff-base`` writes the set of release 1.4, its base.
 
 =====================================  =======  ===============================================
 File                                   Target   Use
