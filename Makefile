@@ -95,6 +95,7 @@ spare-surroundings: $(FLOW_BUILD)/6_detail_place.odb
 ECO_PATCH_DIR ?= eco
 ECO_BASE_RECORD ?= runs/release-1.4.rst
 ECO_KIND ?= metal
+ECO_REGISTERS_EXPECTED ?= u_control.read_data[0]
 
 -include flow/backend.mk flow/handoff.mk scripts/checks.mk tools/checks.mk flow/functional_eco.mk tools/unit_equiv.mk \
 	tools/release_equiv.mk tools/eco_registers.mk flow/metal_eco.mk
