@@ -411,11 +411,13 @@ The change is described by an edit list with one line for each pin whose net
 changes, spare or not. A line gives the instance and pin as the DEF names
 them without its backslash escapes, then the net before and the net after the
 change, with ``-`` for an open pin. Lines that start with ``#`` are comments.
-A used spare's input goes from its group's tie net and its output from open,
-so those lines read, for example::
+A used spare's input goes from its group's tie net, and its output from open,
+which the layout writes as a net that holds the output alone and which the
+change removes. Release 1.4.1's list (``eco/edit_list.txt``) reads, for
+example::
 
-    u_spare_2.u_aoi22 A1 _031986_ _036129_
-    u_spare_2.u_aoi22 Y - eco_revision_hit_n
+    u_spare_31.u_aoi22 A1 _032004_ _022087_
+    u_spare_31.u_aoi22 Y  _052042_ eco_revision_lower_n
 
 The spare check takes the used spares from the list when ``SPARE_EDIT_LIST``
 names it (``make check-spares`` and the hand-off spare list). Every listed pin
@@ -428,10 +430,23 @@ of such a hand-off ends each line with ``used`` or ``-``.
 
 Such a change is signed off against the release's routed database with the
 sign-off command's frozen-layout item: ``[frozen]`` with ``start`` set to the
-release's database, ``keep`` naming ``base_layers`` (the same cells in the
-same places, fill included), ``pins`` and ``outline``, and the used spares,
-whose connections change, named as exceptions with their reason. A change
-that needs a cell in a place where no spare stands is not metal-only.
+release's database, ``keep`` naming ``ports``, ``placement``, ``base_layers``
+(the same cells in the same places, fill included), ``clock_tree``, ``pins``,
+``pin_order`` and ``outline``, ``layers`` naming every routing and via layer,
+and ``except`` naming exactly the nets that the change routes again, with
+their reason. A new connection to a spare's M1 pin needs a new V1 via, which
+the comparison counts on M1 and V1, so only the excepted nets may change
+there. A change that needs a cell in a place where no spare stands is not
+metal-only.
+
+Release 1.4.1 is the first change made this way: four gates of
+``u_spare_31`` give ``REVISION`` its value (run record *Release 1.4.1*). Its
+stage routes the edited nets in a scratch design in which every other net is
+held as special wiring, and adds their wiring to the routed 1.4 database, so
+that every other wire and via of 1.4, the clock and supply nets included,
+stays as it was. Its hand-off set is written by ``make handoff``, with the
+LEF abstract and pin order of 1.0 and the used spares marked in the spare
+list.
 
 Views
 -----

@@ -491,7 +491,7 @@ moved onto ``reg_addr[0]``, the 36th bad input).
 What failed or went unchecked
 -----------------------------
 
-* The trunk layers: 99.444% of the ``core_clk`` trunk wire on M6 and M7,
+* The trunk layers: 99.444% of the clock trunk wire (``core_clk`` and ``reg_clk``) on M6 and M7,
   74.6 um elsewhere (``signoff/pending``; 99.35% in 1.3).
 * Utilization after the scan swap is below 47%, the listed miss
   (``signoff/pending``).
