@@ -729,3 +729,17 @@ own.
      - The 1.1 rows move under ``galeforce_pce_eco_1_1`` before the new level
        records.
      - The release run's ``record`` check on the ECO level
+
+Run ``release-1.4.1`` gave the figures that close each row. M1: the ECO
+level's bench passes every run on the patched bench and vectors, its register
+run reading ``REVISION`` as 1, and ``make eco-source-checks`` passes the
+patched model test, vectors and unit bench; with ``REVISION`` at 2 the unit
+bench, the register run and the model test fail. M2: the ``frozen`` check
+passes on all 19 layers with exactly the 11 edited nets excepted and none
+unused, and 0 cells added, removed, resized or moved. M3: the equivalence
+checker names ``u_control.read_data[0]`` alone, and a comment-only patch
+stops the stage. M4: the rebuilt 1.4 views equal the 1.4 hand-off in 8 of 8
+files, the GDS with its dates zeroed. M5: ``VERSION`` reads 0x0001_0002 and
+``REVISION`` 1 in the register run. M6: the 1.1 rows stand under
+``galeforce_pce_eco_1_1``, the new level recorded its own, and the release
+run's record check on it passed 19 of 19.

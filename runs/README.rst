@@ -8,7 +8,9 @@ and the clean run stopped at commit 2231d3c are described in
 layout timed at 870 ps in ``trial-1.3.rst``, the candidates of release 1.3
 in ``release-1.3.rst``, the stage-by-stage proof of the decimal converter
 against 1.2 in ``decimal-split.rst``, and the spare-group candidates of
-release 1.4 in ``release-1.4.rst``. WNS and TNS are
+release 1.4 in ``release-1.4.rst``, and the spare-group choices of the
+metal-only change of 1.4.1 in ``release-1.4.1.rst`` (``eco-spare2`` failed
+the sign-off slew limit at 127.8 ps; the other checks it ran passed). WNS and TNS are
 setup figures at the slow corner in the functional mode. Figures before layout
 rest on ideal clocks and estimated wires, and every figure that involves a
 macro path rests on the typical-only SRAM views, so it is an estimate. Layout
@@ -67,4 +69,8 @@ Run                              Stage reached                WNS (ps)  TNS (ns)
 ``spares-9x6`` (efdd372)         detailed route, ECO stage    +29.0     0         +9.2    0         0      23,054 (49%)
 ``release-1.4`` (a67db2d)        whole ``make signoff``       +43.1     0         +10.5   0         0      23,054 (49%)
 ``release-1.4`` (a67db2d)        sign-off with release bars   +43.1     0         +10.5   0         0      23,054 (49%)
+``eco-spare2``                   metal change, sign-off part  +43.1     0         +10.5   0         0      23,054 (49%)
+``eco-spare31`` (118a4ea)        metal change, sign-off run   +43.1     0         +10.5   0         0      23,054 (49%)
+``release-1.4.1`` (bfe4c5d)      ``make signoff``, 2 levels   +43.1     0         +10.5   0         0      23,054 (49%)
+``release-1.4.1`` (bfe4c5d)      ECO level, release bars      +43.1     0         +10.5   0         0      23,054 (49%)
 ===============================  ===========================  ========  ========  ======  ========  =====  =====================
