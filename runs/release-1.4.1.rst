@@ -352,6 +352,24 @@ The GDS with its dates zeroed, for the base check of a later change on
 file has the checksum of the 1.4 record but the GDS, whose checksum with the
 dates zeroed is the record's (cc33770f...).
 
+Self-tests
+----------
+
+``make -k check-selftest`` on the release build, after the hand-off, ended
+with status 0: every own check failed on its broken input as it should, 57
+cases in all. Those of the change: the base with one byte of the netlist
+changed; the abstract with one pin moved by a track; a comment-only RTL
+patch, a renamed register and a cut sweep for the register list; an edit
+list checked against another register; the frozen exceptions with one net
+left out; one held wire moved in the scratch route and in the final layout;
+``REVISION`` at 2 in the unit bench, the register run and the model test; the
+base's vectors and a changed line of another case; and for the spare check
+a used spare left out of the list, a listed spare left on its ties, bad lines
+and a wrong 1.4 net. The build's commit did not yet set the register list
+the self-test compares with, so that comparison was made afterwards on
+commit 4905fff, where ``make selftest-eco-registers`` found
+``u_control.read_data[0]`` exactly.
+
 What failed or went unchecked
 -----------------------------
 
