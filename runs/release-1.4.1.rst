@@ -388,6 +388,10 @@ What failed or went unchecked
   non-default rule, so the router kept the kit's spacing, not the trunks'
   double spacing, from them. The edited nets run 6 um on M6 and none on M7,
   and the sign-off routing and DRC checks passed.
+* The sign-off ``rtl`` check rests 607 of 50,668 compare points of the ECO
+  level (602 on the 1.4 level), in the decimal lanes, on random cycles; the
+  ``equiv`` check proved all 16,300 registers of the ECO level against the
+  patched synthesized netlist.
 * The timing of the changed paths is the router's timer on the views; the
   sign-off slack check covers every path of the block.
 * No change was made on a chip. The frozen comparison and the base check are
