@@ -19,6 +19,50 @@ def default_lefs():
     return sorted(glob.glob(os.path.join(platform, "*.lef")))
 
 
+def trace_trunks(design, lef, clocks):
+    """Clock nets reached from the clock ports, the trunk nets among them (those that
+    drive a further tree buffer, inverter or clock gate), and the leaf pins by kind."""
+    net_of = {}
+    for name, net in design.nets.items():
+        for instance, pin in net["conns"]:
+            net_of[(instance, pin)] = name
+
+    def direction(instance, pin):
+        master = design.components[instance]["master"]
+        if master not in lef.macros:
+            raise lefdef.FormatError(f"cell {master} of {instance} is in no LEF")
+        return lef.macros[master]["pins"].get(pin)
+
+    trunk = []
+    leaves = defaultdict(int)
+    pending = [design.pins[clock]["net"] for clock in clocks]
+    seen = set()
+    while pending:
+        name = pending.pop()
+        if name in seen:
+            continue
+        seen.add(name)
+        if name not in design.nets:
+            raise lefdef.FormatError(f"net {name} is not in the NETS section")
+        drives_tree = False
+        for instance, pin in design.nets[name]["conns"]:
+            if instance == "PIN" or direction(instance, pin) != "INPUT":
+                continue
+            master = design.components[instance]["master"]
+            outputs = [net_of[(instance, output)] for output in TREE_OUTPUT if (instance, output) in net_of]
+            outputs = [output for output in outputs if len(design.nets[output]["conns"]) > 1]
+            if TREE_CELL.match(master) and outputs and (pin == "A" or pin == "CLK" and master.startswith("ICG")):
+                drives_tree = True
+                pending.extend(outputs)
+            elif TREE_CELL.match(master) and pin == "A":
+                leaves["dummy load"] += 1
+            else:
+                leaves[f"{master.split('_ASAP7')[0]}/{pin}"] += 1
+        if drives_tree:
+            trunk.append(name)
+    return seen, trunk, leaves
+
+
 def main():
     parser = argparse.ArgumentParser(description="Layers of the clock trunks in a routed DEF.")
     parser.add_argument("def_file")
@@ -36,51 +80,12 @@ def main():
         print(f"clock_layers: cannot read the layout: {error}")
         return 2
 
-    # net of each instance pin, and sinks of each net
-    net_of = {}
-    for name, net in design.nets.items():
-        for instance, pin in net["conns"]:
-            net_of[(instance, pin)] = name
-
-    def direction(instance, pin):
-        master = design.components[instance]["master"]
-        if master not in lef.macros:
-            raise lefdef.FormatError(f"cell {master} of {instance} is in no LEF")
-        return lef.macros[master]["pins"].get(pin)
-
-    # trace the trees from the clock ports
-    trunk = []
-    leaves = defaultdict(int)
     missing = [clock for clock in clocks if clock not in design.pins or design.pins[clock]["net"] is None]
     if missing:
         print(f"clock_layers: FAIL, no clock port {' '.join(missing)} in the DEF")
         return 2
-    pending = [design.pins[clock]["net"] for clock in clocks]
-    seen = set()
     try:
-        while pending:
-            name = pending.pop()
-            if name in seen:
-                continue
-            seen.add(name)
-            if name not in design.nets:
-                raise lefdef.FormatError(f"net {name} is not in the NETS section")
-            drives_tree = False
-            for instance, pin in design.nets[name]["conns"]:
-                if instance == "PIN" or direction(instance, pin) != "INPUT":
-                    continue
-                master = design.components[instance]["master"]
-                outputs = [net_of[(instance, output)] for output in TREE_OUTPUT if (instance, output) in net_of]
-                outputs = [output for output in outputs if len(design.nets[output]["conns"]) > 1]
-                if TREE_CELL.match(master) and outputs and (pin == "A" or pin == "CLK" and master.startswith("ICG")):
-                    drives_tree = True
-                    pending.extend(outputs)
-                elif TREE_CELL.match(master) and pin == "A":
-                    leaves["dummy load"] += 1
-                else:
-                    leaves[f"{master.split('_ASAP7')[0]}/{pin}"] += 1
-            if drives_tree:
-                trunk.append(name)
+        seen, trunk, leaves = trace_trunks(design, lef, clocks)
     except lefdef.FormatError as error:
         print(f"clock_layers: cannot trace the clock tree: {error}")
         return 2
