@@ -121,7 +121,7 @@ check-selftest: selftest-layout selftest-clock-slew selftest-scan selftest-scan-
 	selftest-floorplan selftest-abstract-drc selftest-abstract-1.0 selftest-liberty selftest-clock-figures \
 	selftest-inserted-cells selftest-scan-enable selftest-endpoint-kinds selftest-equiv-timestamp \
 	selftest-equiv-1.3 selftest-prove-decimal selftest-prove-decimal-split selftest-unit-back selftest-spares \
-	selftest-spares-edit $(if $(ECO_PATCH_DIR),eco-selftest eco-sources-selftest)
+	selftest-spares-edit $(if $(ECO_PATCH_DIR),eco-selftest eco-sources-selftest selftest-trunk-account)
 
 selftest-layout:
 	@mkdir -p $(selftest_build)
@@ -419,3 +419,42 @@ selftest-unit-back:
 		|| { echo "selftest: the register port bench did not report the errors"; exit 1; }
 	@test "$$(grep -c -E '^PASS back_(clock_gate|result_fifo|output_merger)_tb' $(unit_selftest)/run.log)" = 3 \
 		|| { echo "selftest: a back bench that the change does not reach failed"; exit 1; }
+
+# trunk account
+# Every clock trunk wire off M6 and M7 in the routed layout of 1.4.1, with the
+# least wire that the tracks and pin shapes force at each trunk pin and the
+# rest by cause. It reads the trunk nets as the trunk check does and fails
+# nothing; it runs outside CI (about three minutes).
+TRUNK_ACCOUNT_DEF ?= $(ECO_FLOW)/views/galeforce_pce.def
+TRUNK_ACCOUNT_DIR ?= build/trunk_account
+TRUNK_ACCOUNT_PREREQ ?= eco-views
+TRUNK_ACCOUNT_WORKED ?= clkbuf_leaf_4_reg_clk/A clkbuf_leaf_20_core_clk/A \
+	u_beat_buffer.g_side\[15\].u_gate_side.u_cell/CLK clkbuf_leaf_48_core_clk/A
+trunk_account = $(PYTHON) scripts/trunk_account.py
+
+.PHONY: trunk-account selftest-trunk-account
+trunk-account: $(TRUNK_ACCOUNT_PREREQ)
+	@mkdir -p $(TRUNK_ACCOUNT_DIR)
+	$(trunk_account) $(TRUNK_ACCOUNT_DEF) --segments $(TRUNK_ACCOUNT_DIR)/segments.csv \
+		--pins $(TRUNK_ACCOUNT_DIR)/pins.csv --pieces $(TRUNK_ACCOUNT_DIR)/pieces.csv \
+		$(foreach pin,$(TRUNK_ACCOUNT_WORKED),--worked '$(pin)') > $(TRUNK_ACCOUNT_DIR)/account.txt 2>&1; \
+		status=$$?; cat $(TRUNK_ACCOUNT_DIR)/account.txt; exit $$status
+
+# the account stops on a layout that it cannot read whole
+expect_stop = $(1) > $(2) 2>&1; status=$$?; grep -E 'FAIL' $(2) | head -n 2; \
+	if [ $$status -ne 2 ] || ! grep -q 'cannot account' $(2); then echo "selftest: $(3) gave status $$status, not a stop"; exit 1; fi; \
+	echo "selftest: $(3) stops as it should"
+
+selftest-trunk-account: $(TRUNK_ACCOUNT_PREREQ)
+	@mkdir -p $(selftest_build)
+	sed '/^TRACKS .* LAYER M3 ;$$/d' $(TRUNK_ACCOUNT_DEF) > $(selftest_build)/account_no_tracks.def
+	@$(call expect_stop,$(trunk_account) $(selftest_build)/account_no_tracks.def,$(selftest_build)/account_no_tracks.log,DEF without M3 tracks)
+	sed 's/^\(    - clkbuf_leaf_20_core_clk \)BUFx6f_ASAP7_75t_L /\1BUFx6f_ASAP7_75t_Q /' $(TRUNK_ACCOUNT_DEF) \
+		> $(selftest_build)/account_unknown_cell.def
+	@! cmp -s $(TRUNK_ACCOUNT_DEF) $(selftest_build)/account_unknown_cell.def || { echo "selftest: no cell was renamed"; exit 1; }
+	@$(call expect_stop,$(trunk_account) $(selftest_build)/account_unknown_cell.def,$(selftest_build)/account_unknown_cell.log,cell missing from the LEF)
+	awk '/^NETS/ { nets = 1 } /^END NETS/ { nets = 0 } \
+		nets && /^    - / { cut = ($$2 == "clknet_leaf_4_core_clk") } \
+		nets && cut && /^ *(\+ ROUTED|NEW) / { if (/;$$/) print "      ;"; next } { print }' \
+		$(TRUNK_ACCOUNT_DEF) > $(selftest_build)/account_unrouted.def
+	@$(call expect_stop,$(trunk_account) $(selftest_build)/account_unrouted.def,$(selftest_build)/account_unrouted.log,trunk net without wiring)
