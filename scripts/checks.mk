@@ -423,13 +423,16 @@ selftest-unit-back:
 # trunk account
 # Every clock trunk wire off M6 and M7 in the routed layout of 1.4.1, with the
 # least wire that the tracks and pin shapes force at each trunk pin and the
-# rest by cause. It reads the trunk nets as the trunk check does and fails
-# nothing; it runs outside CI (about three minutes).
+# rest by cause, and pictures of two pins' wiring. It reads the trunk nets as
+# the trunk check does and fails nothing; it runs outside CI (about three
+# minutes).
 TRUNK_ACCOUNT_DEF ?= $(ECO_FLOW)/views/galeforce_pce.def
 TRUNK_ACCOUNT_DIR ?= build/trunk_account
 TRUNK_ACCOUNT_PREREQ ?= eco-views
 TRUNK_ACCOUNT_WORKED ?= clkbuf_leaf_4_reg_clk/A clkbuf_leaf_20_core_clk/A \
 	u_beat_buffer.g_side\[15\].u_gate_side.u_cell/CLK clkbuf_leaf_48_core_clk/A
+TRUNK_ACCOUNT_GDS ?= $(TRUNK_ACCOUNT_DEF:.def=.gds)
+TRUNK_PICTURE_PINS ?= clkbuf_leaf_48_core_clk/A u_beat_buffer.g_side\[15\].u_gate_side.u_cell/CLK
 trunk_account = $(PYTHON) scripts/trunk_account.py
 
 .PHONY: trunk-account selftest-trunk-account
@@ -439,6 +442,9 @@ trunk-account: $(TRUNK_ACCOUNT_PREREQ)
 		--pins $(TRUNK_ACCOUNT_DIR)/pins.csv --pieces $(TRUNK_ACCOUNT_DIR)/pieces.csv \
 		$(foreach pin,$(TRUNK_ACCOUNT_WORKED),--worked '$(pin)') > $(TRUNK_ACCOUNT_DIR)/account.txt 2>&1; \
 		status=$$?; cat $(TRUNK_ACCOUNT_DIR)/account.txt; exit $$status
+	$(PYTHON_EXE) scripts/trunk_picture.py --gds $(TRUNK_ACCOUNT_GDS) --segments $(TRUNK_ACCOUNT_DIR)/segments.csv \
+		--pieces $(TRUNK_ACCOUNT_DIR)/pieces.csv \
+		$(foreach pin,$(TRUNK_PICTURE_PINS),--pin '$(pin)' --png $(TRUNK_ACCOUNT_DIR)/$(firstword $(subst /, ,$(subst \,,$(subst [,,$(subst ],,$(pin)))))).png)
 
 # the account stops on a layout that it cannot read whole
 expect_stop = $(1) > $(2) 2>&1; status=$$?; grep -E 'FAIL' $(2) | head -n 2; \
