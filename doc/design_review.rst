@@ -7,7 +7,8 @@ shown, its severity, the change made to the plan or the reason for none, and the
 testbench run (``+test=NAME``) or flow record that covers it. The later rows
 cover the cases settled while the units were being specified, and the last
 sections the functional ECO of release 1.1, the new layout of release 1.2,
-the 1.15 GHz speed grade of release 1.3 and the spare cells of release 1.4.
+the 1.15 GHz speed grade of release 1.3, the spare cells of release 1.4, the
+metal-only revision of release 1.4.1 and the withdrawn plan of release 1.5.
 
 Ordinary operation
 ------------------
@@ -743,3 +744,90 @@ files, the GDS with its dates zeroed. M5: ``VERSION`` reads 0x0001_0002 and
 ``REVISION`` 1 in the register run. M6: the 1.1 rows stand under
 ``galeforce_pce_eco_1_1``, the new level recorded its own, and the release
 run's record check on it passed 19 of 19.
+
+Release 1.5 plan (straight via stacks at trunk pins, withdrawn)
+---------------------------------------------------------------
+
+Release 1.5 was planned to draw one straight V1 to V5 via stack at every clock
+trunk pin before routing, so that the router would leave no jog on M2 to M5.
+The review of the plan found that such a stack cannot be drawn legally in the
+kit, and the plan was withdrawn. The trunk row stays listed in
+``signoff/pending``, and the trunk account (run ``trunk-account``) splits its
+74.6 um exactly by cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - A BUFx4 input pin is an 18 nm bar on M1, and a stack on it stands at
+       the bar's centre in x, where the M3 and M5 tracks never meet (3 nm
+       apart at best). In y the best point (27.081 um) still leaves two of M2, M4
+       and M6 off track, M4 by 3 nm and M6 by 7 nm. The kit's technology LEF
+       allows preferred-direction shapes on M2 to M7 on track only
+       (RIGHTWAYONGRIDONLY) and rectangles only (RECTONLY), and a bare via
+       landing is below the minimum area (0.0011 against 0.002 um2 on M4).
+       Every stack would break the rules at three levels or more, about 4,100
+       shapes in all.
+     - serious
+     - None. An off-track level is legal only as a wrong-way pad of minimum
+       area (37 nm on M2, 84 nm on M4), which is clock metal on M2 to M5 just
+       as the jog it replaces. The plan was withdrawn.
+     - The trunk account's forced minimum for every pin, from the tracks and
+       the pin shapes
+   * - T2
+     - The CLK pin of a clock gate (ICGx1, ICGx4) has an M2 bar of its own at
+       y = 0.153 um in the cell, with its M1 pieces under it, and the stack's
+       M2 level must be that bar. The bar lies at an odd nanometre in die
+       coordinates while every M6 track lies at an even one, and no M6 level
+       can be on track. A stack straight to M7 cannot stand under the
+       reserved M7 bands, where about a third of the gates lie.
+     - serious
+     - None, since the plan was withdrawn.
+     - The trunk account, which lists the clock-gate pins with their least
+       jog
+   * - T3
+     - A trunk pin under an M6 power strap (0.288 um wide, with 0.072 um
+       wide-metal spacing) has no legal M6 level within 0.464 um, which is
+       more than one row (0.27 um). A BUFx4 input under such a strap can only
+       leave on M5, with at least 0.171 um of wire.
+     - serious
+     - None as a stack.
+     - The trunk account, which gives each segment's distance to the nearest
+       trunk pin and to the straps
+   * - T4
+     - The planned trial would have judged the stacks by the trunk check, the
+       clock slew and the global-route overflow, and none of these sees a
+       landing that breaks a rule. The first DRC would have come in the
+       release run.
+     - minor
+     - A change to the trunk wiring is judged in a trial by a detailed route
+       of the trunk nets, which must leave no router marker, before the rest
+       of the design is globally routed.
+     - No run, since the plan was withdrawn
+   * - T5
+     - 1,363 stacks of about 34 nm in a trial on the earlier RTL (run
+       ``route-trunk``) give 46.3 um, but release 1.4 measured 74.6 um off M6
+       and M7. About 28 um (0.21% of 13.4 mm of trunk) is explained by no pin
+       jog, so the row's cause is incomplete.
+     - minor
+     - The trunk account splits the 74.6 um into the forced minimum, the pin
+       jogs above it and the rest by cause, and the pending row states the
+       split.
+     - Run ``trunk-account``
+
+Run ``trunk-account`` gave the figures that close each row but T4. T1: the
+least wire on the grids of every trunk pin, at least 10 nm at every pin but
+the two ports and 29.152 um over all 1,963, none of it needing an off-track
+pad. T2: the 204 clock-gate clock inputs need 4.007 um in all (10 to 34 nm a
+pin), and another 4.911 um where other nets' wiring holds the nearer tracks.
+T3: 44 pins need 4.987 um more to clear the M5 and M6 straps, such as a buffer
+input between the VDD and VSS M5 straps that leaves on 231 nm of M4. T5: of
+the 74.563 um, 29.076 um is the forced minimum, 17.584 um pin jogs above it,
+4.692 um escapes around straps, 13.719 um tracks held by other wiring,
+7.695 um detours, 0.920 um bridges and 0.877 um pin-to-pin wiring.

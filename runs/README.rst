@@ -10,7 +10,9 @@ in ``release-1.3.rst``, the stage-by-stage proof of the decimal converter
 against 1.2 in ``decimal-split.rst``, and the spare-group candidates of
 release 1.4 in ``release-1.4.rst``, and the spare-group choices of the
 metal-only change of 1.4.1 in ``release-1.4.1.rst`` (``eco-spare2`` failed
-the sign-off slew limit at 127.8 ps; the other checks it ran passed). WNS and TNS are
+the sign-off slew limit at 127.8 ps; the other checks it ran passed), and the
+account of the clock trunk wire off M6 and M7 in ``trunk-account.rst``, which
+changed no layout. WNS and TNS are
 setup figures at the slow corner in the functional mode. Figures before layout
 rest on ideal clocks and estimated wires, and every figure that involves a
 macro path rests on the typical-only SRAM views, so it is an estimate. Layout
@@ -73,4 +75,5 @@ Run                              Stage reached                WNS (ps)  TNS (ns)
 ``eco-spare31`` (118a4ea)        metal change, sign-off run   +43.1     0         +10.5   0         0      23,054 (49%)
 ``release-1.4.1`` (bfe4c5d)      ``make signoff``, 2 levels   +43.1     0         +10.5   0         0      23,054 (49%)
 ``release-1.4.1`` (bfe4c5d)      ECO level, release bars      +43.1     0         +10.5   0         0      23,054 (49%)
+``trunk-account`` (adf6a4c)      account of 1.4.1's DEF       n/a       n/a       n/a     n/a       n/a    n/a (layout of 1.4.1)
 ===============================  ===========================  ========  ========  ======  ========  =====  =====================
