@@ -16,6 +16,9 @@ build, in a clean clone of that commit with ``build/`` empty:
     release run   PASS  record       19 of 19 items passed
                   SIGNOFF PASS galeforce_pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+``make signoff`` ended with exit status 2, because the one own check listed
+as open, the trunk layers, failed at 99.416% (record ``signoff-3``).
+
 The release run gave the same figures as ``signoff-3``, and its record check
 compared them with ``signoff.csv``:
 

@@ -208,21 +208,21 @@ Reset sweeps on release 1.1
 The patched bench keeps twelve runs (10.4 s on the RTL). Every one of the 602
 offsets of ``reset-sweep`` gives the same outcome as on 1.0, line for line:
 
-============  ====================================  =======  ====  ======  ==========================  =========
-Run           Sweep                                 Offsets  Done  Window  Served after                Abandoned
-============  ====================================  =======  ====  ======  ==========================  =========
-reset_cross   ``core_rst_n``, write CHARACTERS      60       35    12      13                          0
-reset_cross   ``core_rst_n``, write CONTROL         54       29    12      13 (ENABLE clear, 13 of 13)  0
-reset_cross   ``core_rst_n``, read CHARACTERS       54       29    12      13                          0
-reset_reg     ``reg_rst_n``, write, host in reset   56       24    0       0                           32
-reset_reg     ``reg_rst_n``, write, host holding    54       29    12      13 (applied twice)          0
-reset_reg     ``reg_rst_n``, read, host in reset    54       22    0       0                           32
-reset_reg     ``reg_rst_n``, read, host holding     54       29    12      13 (applied twice)          0
-reset_both    both, write, host in reset            54       22    0       0                           32
-reset_both    both, write, host holding             54       29    12      13                          0
-reset_both    both, read, host in reset             54       22    0       0                           32
-reset_both    both, read, host holding              54       29    12      13                          0
-============  ====================================  =======  ====  ======  ==========================  =========
+============  ====================================  =======  ====  ======  ============================  =========
+Run           Sweep                                 Offsets  Done  Window  Served after                  Abandoned
+============  ====================================  =======  ====  ======  ============================  =========
+reset_cross   ``core_rst_n``, write CHARACTERS      60       35    12      13                            0
+reset_cross   ``core_rst_n``, write CONTROL         54       29    12      13 (ENABLE clear, 13 of 13)   0
+reset_cross   ``core_rst_n``, read CHARACTERS       54       29    12      13                            0
+reset_reg     ``reg_rst_n``, write, host in reset   56       24    0       0                             32
+reset_reg     ``reg_rst_n``, write, host holding    54       29    12      13 (applied twice)            0
+reset_reg     ``reg_rst_n``, read, host in reset    54       22    0       0                             32
+reset_reg     ``reg_rst_n``, read, host holding     54       29    12      13 (applied twice)            0
+reset_both    both, write, host in reset            54       22    0       0                             32
+reset_both    both, write, host holding             54       29    12      13                            0
+reset_both    both, read, host in reset             54       22    0       0                             32
+reset_both    both, read, host holding              54       29    12      13                            0
+============  ====================================  =======  ====  ======  ============================  =========
 
 In every sweep ``reg_ack`` was high after edge 1 in 19 offsets and after edge 2
 in 19, rising there in 6 and 6, and never from edge 3 until the reset ended.

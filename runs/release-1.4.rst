@@ -495,9 +495,9 @@ What failed or went unchecked
   74.6 um elsewhere (``signoff/pending``; 99.35% in 1.3).
 * Utilization after the scan swap is below 47%, the listed miss
   (``signoff/pending``).
-* No metal-only change was made or signed off with the spares; the procedure
-  in the integration notes, section Metal-only changes, and the frozen-layout
-  sign-off it names were not tried on this layout.
+* No metal-only change was made with the spares or judged by the sign-off
+  command. The procedure in the integration notes, section Metal-only
+  changes, and the frozen-layout check it names were not tried on this layout.
 * The shift simulation shifts only; it does not capture and has no delays.
 * Tester patterns for the 1.4 chain order were not generated.
 * ``make prove-decimal`` (the whole miter) still gives no answer at the
