@@ -1142,3 +1142,10 @@ checks of its own.
        (``make check-unit-benches``), in ``make checks`` and CI
      - passes
 
+
+The block is signed off when one ``make signoff`` from a clean checkout gives
+SIGNOFF PASS from the sign-off command at every level and every own check
+that it runs passes. Until then each miss stands in ``signoff/pending`` with
+its figure and cause, and the README says that the block is not signed off.
+A run in which the command passed and an own check failed has passed the
+sign-off command; it has not signed the block off.
