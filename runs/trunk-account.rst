@@ -24,6 +24,22 @@ wire. Every wire of them on M1 to M5 is listed (6,479 segments, 74.563 um, the
 check's own figure) and joined, through V1 to V4, into 1,966 pieces, each
 charged to the trunk pins it touches.
 
+The account stops, with status 2 and no figure, on a layout that it cannot
+read whole. ``make selftest-trunk-account`` (part of ``make check-selftest``),
+run at 8dc541a on copies of the same DEF, saw it stop on each broken input::
+
+    trunk_account: FAIL, cannot account for the layout: the DEF has no X tracks for M3
+    selftest: DEF without M3 tracks stops as it should
+    trunk_account: FAIL, cannot account for the layout: cell BUFx6f_ASAP7_75t_Q of clkbuf_leaf_20_core_clk is in no LEF
+    selftest: cell missing from the LEF stops as it should
+    trunk_account: FAIL, cannot account for the layout: trunk net clknet_leaf_4_core_clk has no wiring
+    selftest: trunk net without wiring stops as it should
+
+It also stops when the pieces do not hold all the off-layer wire that the
+trunk check counts, and fails with status 1 when a piece is shorter than its
+pin's least wire on the grids, which would show the model wrong; neither
+happened.
+
 Kit rules that force the minimum
 --------------------------------
 
