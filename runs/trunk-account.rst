@@ -15,6 +15,10 @@ views were read as that run left them and were not rebuilt. In a checkout with
 its views from the committed scripts. The account took 2 minutes 20 seconds at
 one thread; a second run on the same DEF wrote byte-equal files.
 
+The layout read is that of the 1.4.1 record, unchanged:
+
+.. image:: pictures/release-1.4.1.png
+
 ``scripts/trunk_account.py`` takes the trunk nets from the trunk check's own
 tracing (``trace_trunks`` in ``scripts/clock_layers.py``; the check's output
 was byte-equal before and after that function was split out): 503 nets, 1,963
