@@ -32,14 +32,15 @@ Ordinary operation
    * - A beat of 16 one-digit decimal fields needs 8 groups, so its last slot
        leaves 7 cycles after its first, past the 23-cycle limit.
      - serious
-     - The 23-cycle limit applies to a field of up to 40 bytes that meets every
-       queue empty. Its record's beats arrive back to back at an idle block with
-       ``m_axis_tready`` high, its group waits for no other group, and its end
-       is extracted in the first cycle its beat reaches the scheduler. Latency
-       is counted from the beat that holds its first byte. Later groups of the
-       same beat are outside the condition and leave one cycle apart, as the
-       specification states.
-     - ``+test=latency``, ``+test=manyfields``
+     - None. One group a cycle takes at most ``LANES`` decimal fields and one
+       timestamp field, so the later groups of such a beat leave one cycle
+       apart, as the specification states. The 23-cycle limit is met only under
+       the latency condition, for a field of up to 40 bytes that meets every
+       queue empty, counted from the beat that holds its first byte. Outside it
+       the limit is missed (51 cycles for the last of 32 empty timestamp fields
+       in one beat), and the miss is listed.
+     - ``+test=latency``, ``+test=manyfields``, ``+test=latency_worst``
+       (outside the sign-off runs, run by ``make check-latency-empty-fifos``)
    * - A rate measured at the input reads 32 bytes per cycle for about 900 beats
        while the 128-beat buffer hides a scheduler running at 27.4.
      - minor
@@ -157,10 +158,9 @@ Budgets
    * - Counted from the beat that holds a 40-byte field's first byte, the 19
        pipeline cycles become 21, which leaves 2 for retiming, not 4.
      - minor
-     - Latency is counted from the first-byte beat for a field that meets every
-       queue empty, as for the beat of 16 one-digit fields, and the pipeline
-       keeps to 20 cycles plus the beats from the first byte to the end, at
-       most 22 for a field of up to 40 bytes.
+     - Latency is counted from the first-byte beat, and under the latency
+       condition the pipeline keeps to 20 cycles plus the beats from the first
+       byte to the end, at most 22 for a field of up to 40 bytes.
      - ``+test=latency``
    * - A derate on a library cell replaces the design-wide one, so the macros
        lose the aging derate (1.10 instead of 1.144 at the slow corner), and
@@ -286,13 +286,14 @@ Cases settled during the unit specification
        23 cycles (27 cycles by the extraction rule for a 40-byte field behind 24
        empty fields, in a probe whose case was not kept).
      - serious
-     - Settled by the latency condition, as for the beat of 16 one-digit
-       fields. A field whose extraction waits is outside the condition, and the
-       specification's latency section gives its extra wait. The latency run
-       checks every field against that rule. Record 114 of case ``random``
-       holds the 40-byte field behind 24 empty fields, measured at 30 cycles,
-       because the record's timestamp columns also put its group behind 10
-       others. In that run no field under the condition exceeds 22 cycles.
+     - None, as for the beat of 16 one-digit fields. A field whose extraction
+       waits is outside the latency condition and can miss the limit, which is
+       listed, and the specification's latency section gives its extra wait.
+       The latency run checks every field against that rule. Record 114 of
+       case ``random`` holds the 40-byte field behind 24 empty fields, measured
+       at 30 cycles, because the record's timestamp columns also put its group
+       behind 10 others. In that run no field under the condition exceeds 22
+       cycles.
      - ``+test=latency`` (case ``random``, record 114)
 
 Release 1.1 (functional ECO)

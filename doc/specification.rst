@@ -103,7 +103,8 @@ Latency
 
 Latency is counted from the cycle in which the beat that holds a field's first
 byte is accepted (cycle 0) to the cycle in which the output beat that carries
-its slot is accepted. The limit of 23 cycles applies to a field of up to 40
+its slot is accepted. The requirement is at most 23 cycles with the FIFOs
+empty, and it is met only under the latency condition: a field of up to 40
 bytes (the view's length) that meets every queue empty, which means that its
 record's beats arrive back to back at an idle block with ``m_axis_tready`` high,
 its group waits for no other group, and its end is extracted in the first cycle
@@ -111,6 +112,8 @@ its beat reaches the scheduler, so that it is dispatched in the first cycle its
 bytes are in the view. Under this condition the latency is 20 cycles plus the
 number of beats from the field's first byte to its end. A field of up to 40
 bytes ends at most two beats after its first byte, so it leaves by cycle 22.
+Outside it a field of up to 40 bytes can take up to 268 cycles, and a longer
+one grows with its length, as given below.
 
 The column "Valid at" above gives the cycle in which each unit's output is valid
 for a field that lies within one beat, and the table below gives every step.
@@ -199,12 +202,19 @@ steps are these.
    * - 22
      - output beat accepted
 
-A field outside the condition has no bound of its own. It leaves in the cycle
-that the account above gives, and its extra wait falls into these cases.
+A field outside the condition leaves in the cycle that the account above gives,
+even with every FIFO empty, and its extra wait falls into these cases.
 
-* The fields of one beat can need more than one group, for example 16 one-digit
-  decimal fields need 8 groups. The group of index k (from 0) leaves k cycles
-  after the first one, so the last of those 16 fields leaves at cycle 27.
+* The fields of one beat can need more than one group, because a group takes at
+  most ``LANES`` decimal fields and one timestamp field. The group of index k
+  (from 0) leaves k cycles after the first one, so the last of 16 one-digit
+  decimal fields in one beat (8 groups) leaves at cycle 27. The worst case is a
+  beat of empty timestamp fields, one group each. The last of the 32 fields of
+  such a beat leaves at cycle 51, and each further beat of 32 such fields in
+  the record adds 31 cycles. Column 255, the last with a slot, starts in the
+  eighth beat at the earliest and its group follows at most 255 others, so by
+  the account a field of up to 40 bytes leaves at most 268 cycles after the
+  beat of its first byte (275 after the record's first beat).
 * A field behind more than four field ends of a beat, or behind a beat of its
   record that took more than one extract cycle, waits in extraction. The
   latency run measures 23 cycles on two fields at column 5 that end two beats
@@ -239,6 +249,14 @@ that ends two beats after its first byte, two fields at 23 cycles that end two
 beats after their first byte behind one extract cycle, and a field that ends two
 beats after its first byte behind at least five extract cycles.
 
+The run ``test=latency_worst`` (``make check-latency-empty-fifos``, outside
+the sign-off runs) sends into an idle block one record of a beat of 32 empty
+timestamp fields, records of 2, 4 and 8 such beats, and one beat of 32 empty
+fields in alternating decimal and timestamp columns. It times every slot,
+checks it against the account, reports the largest latency of each record and
+of the run as ``FIGURE latency_empty_fifos_cycles``, and fails while that is
+over 23 cycles.
+
 The workload run reports as ``FIGURE latency_cycles`` the largest latency on
 its first output beat, which carries the first group of the first record and so
 meets an idle block. It is a sample under the condition, not a worst case, and
@@ -261,6 +279,12 @@ the run fails if it is over 23 cycles.
    * - ``test=workload``, case ``workload``
      - first output beat
      - figure 20
+   * - ``test=latency_worst``, beats of 32 empty timestamp fields
+     - 32, 64, 128 and 256 in records of 1, 2, 4 and 8 beats
+     - first slot 20, largest 51, 82, 144 and 268, figure 268
+   * - ``test=latency_worst``, alternating decimal and timestamp columns
+     - 32 in one beat
+     - first slot 20, largest 35
 
 Field scheduling
 ~~~~~~~~~~~~~~~~

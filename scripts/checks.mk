@@ -14,12 +14,12 @@ SCAN_NETLIST ?= $(CHECK_VIEWS)/galeforce_pce.v
 CHECK_CORNERS ?= SS FF TT
 CHECK_MODES ?= func shift
 
-.PHONY: checks check-held-enable check-clock-gating-final check-clock-slew check-clock-layers check-m7 check-vt check-scan-verilator check-selftest \
+.PHONY: checks check-held-enable check-latency-empty-fifos selftest-latency-empty-fifos check-clock-gating-final check-clock-slew check-clock-layers check-m7 check-vt check-scan-verilator check-selftest \
 	selftest-layout selftest-clock-slew selftest-scan-verilator selftest-abstract selftest-floorplan \
 	check-abstract-1.0 selftest-abstract-1.0 check-spares selftest-spares selftest-spares-edit
 
 checks: check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan check-clock-gating-final \
-	check-abstract-drc check-abstract-1.0 check-liberty clock-figures check-held-enable check-scan-enable \
+	check-abstract-drc check-abstract-1.0 check-liberty clock-figures check-held-enable check-latency-empty-fifos check-scan-enable \
 	equiv-timestamp equiv-1.3 check-decimal-unit prove-decimal-split check-unit-benches check-spares \
 	$(if $(ECO_PATCH_DIR),eco-source-checks)
 
@@ -32,6 +32,30 @@ check-held-enable:
 	grep -E '^test=' $(CHECKS_BUILD)/held_enable.log; \
 	grep -h -A6 '^sweep result' $(CHECKS_BUILD)/held_enable/logs/*.log; \
 	exit $$status
+
+# latency with the FIFOs empty, every field of a beat of 32 empty fields and of
+# records of 2, 4 and 8 such beats, a run that the sign-off bench does not hold
+# (LATENCY_PLUSARGS=+beat_fields=N sends beats of N fields instead)
+check-latency-empty-fifos:
+	@mkdir -p $(CHECKS_BUILD)
+	BENCH_BUILD=$(CHECKS_BUILD)/latency_empty_fifos BENCH_PLUSARGS="$(strip +test=latency_worst $(LATENCY_PLUSARGS))" \
+		tests/run_bench.sh > $(CHECKS_BUILD)/latency_empty_fifos.log 2>&1; status=$$?; \
+	cat $(CHECKS_BUILD)/latency_empty_fifos.log; \
+	grep -h -e '^record ' -e '^latency account' $(CHECKS_BUILD)/latency_empty_fifos/logs/*.log; \
+	exit $$status
+
+# The check must pass on beats of four fields, which one group a cycle takes
+# within 23 cycles, and fail on beats of five.
+latency_bench = BENCH_BUILD=$(1) BENCH_PLUSARGS="+test=latency_worst $(2)" tests/run_bench.sh
+
+selftest-latency-empty-fifos:
+	@mkdir -p $(selftest_build)
+	$(call latency_bench,$(selftest_build)/latency_4,+beat_fields=4) > $(selftest_build)/latency_4.log 2>&1 \
+		|| { tail -n 12 $(selftest_build)/latency_4.log; echo "selftest: beats of four fields failed"; exit 1; }
+	@grep -h 'FIGURE latency_empty_fifos_cycles' $(selftest_build)/latency_4.log
+	@$(call expect_failure,$(call latency_bench,$(selftest_build)/latency_5,+beat_fields=5),$(selftest_build)/latency_5.log,beats of five fields)
+	@grep -q 'latency 24 cycles with the FIFOs empty is over 23' $(selftest_build)/latency_5.log \
+		|| { echo "selftest: beats of five fields failed for another reason"; exit 1; }
 
 check-clock-slew:
 	@mkdir -p $(CHECKS_BUILD)
@@ -121,7 +145,7 @@ check-selftest: selftest-layout selftest-clock-slew selftest-scan selftest-scan-
 	selftest-floorplan selftest-abstract-drc selftest-abstract-1.0 selftest-liberty selftest-clock-figures \
 	selftest-inserted-cells selftest-scan-enable selftest-endpoint-kinds selftest-equiv-timestamp \
 	selftest-equiv-1.3 selftest-prove-decimal selftest-prove-decimal-split selftest-unit-back selftest-spares \
-	selftest-spares-edit $(if $(ECO_PATCH_DIR),eco-selftest eco-sources-selftest selftest-trunk-account)
+	selftest-spares-edit selftest-latency-empty-fifos $(if $(ECO_PATCH_DIR),eco-selftest eco-sources-selftest selftest-trunk-account)
 
 selftest-layout:
 	@mkdir -p $(selftest_build)

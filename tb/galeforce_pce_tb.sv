@@ -128,6 +128,7 @@ module galeforce_pce_tb;
   `include "tb_reset_sweep.svh"
   `include "tb_scoreboard.svh"
   `include "tb_tests.svh"
+  `include "tb_latency_worst.svh"
 
   initial begin : main
     string test_name;
@@ -139,7 +140,7 @@ module galeforce_pce_tb;
       sink_random_state = sink_random_state ^ (seed * 7919);
     end
     if ($value$plusargs("case=%s", case_name)) load_case();
-    else if (test_name != "reset_cross" && test_name != "reset_held_enable") fatal($sformatf("test %s needs +case=NAME", test_name));
+    else if (test_name != "reset_cross" && test_name != "reset_held_enable" && test_name != "latency_worst") fatal($sformatf("test %s needs +case=NAME", test_name));
     watchdog_cycles = 200000 + 80 * longint'(beat_total);
     $display("test %s, core_clk %0.3f ns, reg_clk %0.3f ns", test_name, core_period_ns, REG_PERIOD_NS);
 
@@ -153,6 +154,7 @@ module galeforce_pce_tb;
       "manyfields": test_manyfields();
       "registers": test_registers();
       "latency": test_latency();
+      "latency_worst": test_latency_worst();
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
