@@ -361,10 +361,11 @@ command gave a shift setup slack of +4.769 ns at SS and a hold slack of
 
 In releases 1.0 and 1.1 neither mode times a change of ``scan_en``. The
 functional constraints hold it at 0 and the shift constraints at 1 by case
-analysis, and its input budget of 0.3 of the period (285.6 ps functional, 3 ns
-shift) applies only to those constant values. A change of ``scan_en`` must
-therefore settle through the block's scan-enable tree before the next active
-clock edge, and the chip's test timing allows for it.
+analysis, and its input budget of 0.3 of the period (285.6 ps functional at
+their 952 ps, 261 ps at the 870 ps of release 1.3 on, 3 ns shift) applies only
+to those constant values. A change of
+``scan_en`` must therefore settle through the block's scan-enable tree before
+the next active clock edge, and the chip's test timing allows for it.
 
 From release 1.2 the shift constraints leave ``scan_en`` free, so its change
 from shift to capture is timed at the shift clock. From its 3 ns input budget
@@ -529,7 +530,7 @@ Ports                                                                    Clock  
 ``s_axis_tready``                                                        ``core_clk``  380 out
 ``m_axis_*`` outputs                                                     ``core_clk``  430 out
 ``m_axis_tready``                                                        ``core_clk``  430 in
-``scan_en``, ``scan_in``, ``scan_out``                                   ``core_clk``  285.6 in and out
+``scan_en``, ``scan_in``, ``scan_out``                                   ``core_clk``  261 in and out
 ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``                     ``reg_clk``   2,000 in
 ``reg_ack``, ``reg_rdata``                                               ``reg_clk``   2,000 out
 =======================================================================  ============  ================

@@ -374,9 +374,9 @@ of L above 40 acts as 40. Only positions below L are used.
 
 A mask is valid when it has at least one year, one month and one day position,
 at most 4 year positions, and at most 2 positions of each of month, day, hour,
-minute and second. An invalid mask gives a format error for every field. R is 1
-plus the highest position whose code is 1 to 6. With n the field length after
-quote removal:
+minute and second. An invalid mask gives a format error for every field that
+is not null. R is 1 plus the highest position whose code is 1 to 6. With n the
+field length after quote removal:
 
 * R <= n <= L must hold, and every position below n must hold a byte accepted
   by its code;
@@ -467,7 +467,7 @@ register-port reset changes none of them.
      - ``STATUS``
      - ro
      - 0x00000004
-     - bit 0 enabled, bit 1 discarding, bit 2 idle
+     - bit 0 enabled (``CONTROL`` ``ENABLE``), bit 1 discarding, bit 2 idle
    * - 0x002
      - ``CHARACTERS``
      - rw
@@ -538,11 +538,13 @@ that was cut continues with its next beat.
 ``DISCARD`` matters only in the write that raises ``ENABLE``. When that write
 also sets ``DISCARD``, every beat up to and including the first ``tlast`` beat is
 accepted and dropped, so input resumes at a record start after an upstream that
-was left in mid-record. Without it the first beat starts a record.
+was left in mid-record. The dropped beats form no record of their own.
+Without ``DISCARD`` no beat is dropped, except that ``ENABLE`` = 0 pauses a
+discard, which goes on when ``ENABLE`` is set again.
 
-``STATUS`` bit 2 (idle) is 1 when no beat or group is held anywhere in the block
-and every FIFO is empty. It reads 1 after reset and after the last output beat
-of the traffic has been accepted.
+``STATUS`` bit 2 (idle) is 1 when no record is open, no beat or group is held
+anywhere in the block and every FIFO is empty. It reads 1 after reset and after
+the last output beat of the traffic has been accepted.
 
 Tables
 ~~~~~~
@@ -817,6 +819,8 @@ Where requests meet
        formed after the commit see the new type. Which field is the first to see
        it is free. Software changes a column that is in use only while
        ``STATUS`` reads idle.
+   * - Table read during traffic
+     - Dispatch is held for one cycle so the read has the macro ports.
    * - Two commits after one staging write
      - Both commit the same staged low word, each to its own column.
    * - ``CHARACTERS`` write during traffic
@@ -824,7 +828,8 @@ Where requests meet
        to use it is free. Software writes it only while ``STATUS`` reads idle.
    * - ``CONTROL`` write during traffic
      - ``ENABLE`` = 0 stops input at a beat boundary, which beat is free.
-       Accepted beats are converted.
+       No beat is accepted after ``reg_ack`` of that write rises. Accepted
+       beats are converted.
    * - Register request pending at the end of a core reset
      - ``reg_ack`` is low from the third ``reg_clk`` edge after ``core_rst_n``
        falls until the reset has ended on ``reg_clk``. A request that was not

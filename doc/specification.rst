@@ -171,7 +171,8 @@ output beat of its record is accepted (none for the first beat), counted in the
 same cycles as a(j). Its latency is that cycle minus the accept cycle of the beat
 that holds its first byte. A field of up to 40 bytes meets the condition above
 when E(j) + floor(r / 4) = a(j) + 4, an extract wait of 0, and P + 1 is not the
-larger term.
+larger term. A table read or commit holds dispatch for one cycle, which delays
+a group due in that cycle, and the groups behind it, by a cycle.
 
 The worst case under the condition is a field that ends two beats after its
 first byte. The latency run measures 22 cycles on one such field, a 40-byte
@@ -308,7 +309,7 @@ under these rules.
 * The group ends before any field, skip and beyond-255 fields included, that
   would finish a second record.
 * The view is 64 bytes of the ring at a 16-byte aligned base, the start of the
-  group's first decimal or timestamp field rounded down. A field of up to 40
+  group's first field that needs the view, rounded down. A field of up to 40
   bytes waits for the next group unless it lies wholly in the view. Skip fields,
   fields beyond column 255 and fields longer than 40 bytes need no view.
 * The view base can move anywhere in the ring, so the view can advance by two
@@ -317,10 +318,10 @@ under these rules.
 A credit count starts at 128, the depth of the result FIFO. Every dispatched
 group takes one credit, whether or not it holds a slot, and a credit returns
 when a group leaves the result FIFO. With no credit left nothing is dispatched.
-A table commit holds dispatch for one cycle to use the macro ports. The lane
-column addresses the descriptor copies and the mask macro in the dispatch cycle,
-and the macro data reaches each lane one cycle before the aligned field, where
-the lane's first stage registers it.
+A table read or commit holds dispatch for one cycle to use the macro ports. The
+lane column addresses the descriptor copies and the mask macro in the dispatch
+cycle, and the macro data reaches each lane one cycle before the aligned field,
+where the lane's first stage registers it.
 
 Throughput
 ----------
@@ -728,11 +729,11 @@ sampling its request (a table read, the longest, takes about 7).
 
 So ``core_rst_n`` must be low for at least 6 ``reg_clk`` cycles, and
 ``reg_rst_n`` for at least 1 ``reg_clk`` cycle plus 20 ``core_clk`` cycles. At
-the functional ratio 6 ``reg_clk`` cycles are 31.5 ``core_clk`` cycles. Both
-resets are therefore specified as low for at least 32 ``core_clk`` cycles and at
-least 6 ``reg_clk`` cycles, with both clocks running. This covers both tables at
-any ratio of the two clocks, because max(6 r, 32 c) >= r + 20 c for every pair
-of periods r and c.
+the functional ratio 6 ``reg_clk`` cycles are 34.5 ``core_clk`` cycles, so
+there the ``reg_clk`` bound is the longer one. Both resets are specified as
+low for at least 32 ``core_clk`` cycles and at least 6 ``reg_clk`` cycles,
+with both clocks running. This covers both tables at any ratio of the two
+clocks, because max(6 r, 32 c) >= r + 20 c for every pair of periods r and c.
 
 Stale requests
 ~~~~~~~~~~~~~~
@@ -803,7 +804,7 @@ With ``core_rst_n`` alone the request level is not cleared. For a request
 raised at edge j it rises at edge j + 2, and a core that has left its reset
 captures the request within four ``core_clk`` cycles, counting the crossing's
 maximum delay of one period, or five when the request synchronizer resolves
-late (4.76 ns). For j = 0 that is before edge 3, at which case B clears the
+late (4.35 ns). For j = 0 that is before edge 3, at which case B clears the
 mark, so the outcome at j = 0 rests on a ``reg_clk`` period longer than five
 ``core_clk`` cycles, as at the specified clocks (5 ns). At the other edges the
 outcome is that of release 1.0, except that at j = -1, where both are allowed,
