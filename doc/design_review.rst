@@ -8,7 +8,8 @@ testbench run (``+test=NAME``) or flow record that covers it. The later rows
 cover the cases settled while the units were being specified, and the last
 sections the functional ECO of release 1.1, the new layout of release 1.2,
 the 1.15 GHz speed grade of release 1.3, the spare cells of release 1.4, the
-metal-only revision of release 1.4.1 and the withdrawn plan of release 1.5.
+metal-only revision of release 1.4.1, the withdrawn plan of via stacks at
+the clock trunk pins and the discard mend of release 1.5.
 
 Ordinary operation
 ------------------
@@ -746,10 +747,10 @@ files, the GDS with its dates zeroed. M5: ``VERSION`` reads 0x0001_0002 and
 ``galeforce_pce_eco_1_1``, the new level recorded its own, and the release
 run's record check on it passed 19 of 19.
 
-Release 1.5 plan (straight via stacks at trunk pins, withdrawn)
----------------------------------------------------------------
+Trunk via-stack plan (withdrawn)
+--------------------------------
 
-Release 1.5 was planned to draw one straight V1 to V5 via stack at every clock
+A release after 1.4.1 was planned to draw one straight V1 to V5 via stack at every clock
 trunk pin before routing, so that the router would leave no jog on M2 to M5.
 The review of the plan found that such a stack cannot be drawn legally in the
 kit, and the plan was withdrawn. The trunk row stays listed in
@@ -832,3 +833,86 @@ input between the VDD and VSS M5 straps that leaves on 231 nm of M4. T5: of
 the 74.563 um, 29.076 um is the forced minimum, 17.584 um pin jogs above it,
 4.692 um escapes around straps, 13.719 um tracks held by other wiring,
 7.695 um detours, 0.920 um bridges and 0.877 um pin-to-pin wiring.
+
+Release 1.5 (discard after a cut record)
+----------------------------------------
+
+In releases 1.0 to 1.4.1 a discard that followed ``ENABLE`` = 0 in mid-record
+dropped the upstream's tail up to its ``tlast`` beat, and the record held cut
+in the block went on with the next record: the cut field ``00000000001999``
+and the next record's first field ``41`` left as one value, 199941, with
+status 0. Release 1.5 mends ``stream_ingress`` and ``byte_classifier`` and is
+laid out anew. The rows give the cases worked through the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - Passing the dropped ``tlast`` beat on with no bytes ends the cut record
+       and puts the next records at column 0, but the cut field then leaves
+       as the value 1999 with status 0, a truncated field read as valid.
+     - serious
+     - The classifier treats a ``tlast`` beat of no bytes as a record end
+       inside quotes, so the lane gives the field a format error. Such a beat
+       cannot come from the port, where ``s_axis_tkeep`` = 0 breaks the
+       protocol.
+     - ``+test=discard_cut`` (cut inside a field, inside quotes, inside a
+       timestamp field, after a delimiter)
+   * - D2
+     - A cut that falls right after a delimiter leaves an empty field open,
+       which an empty null token would report as null.
+     - serious
+     - The open-quote rule comes before the null check in both lanes, so the
+       empty field gives a format error, and the interface says that the last
+       field of the cut record is the one open at the cut.
+     - ``+test=discard_cut`` (cut after a delimiter)
+   * - D3
+     - A discard that starts with no record open, because ``ENABLE`` fell at
+       a record end, must drop the next record whole and add nothing.
+     - serious
+     - The ingress keeps whether the last beat that entered the block had
+       ``tlast``, and passes the ``tlast`` beat on only while a record is
+       open.
+     - ``+test=discard_cut`` (cut at a record end, with the output running
+       and held)
+   * - D4
+     - The discard window closes in the cycle that its ``tlast`` beat reaches
+       the port register, but that beat can wait there while the skid is full
+       and the buffer holds back, and a choice read from the window alone
+       would then let it leave with its bytes.
+     - serious
+     - The choice is made in that first cycle and held with the beat until it
+       leaves.
+     - front-end unit bench, whose sink holds back at random; not shown to
+       stall on that beat
+   * - D5
+     - The last beat of the cut record can still sit in the port or the skid
+       when the write that raises ``ENABLE`` with ``DISCARD`` arrives.
+     - minor
+     - The open-record mark follows each beat as it enters the block, and the
+       port takes a new beat only after the old one has left, so the mark is
+       up to date when the first discarded beat is judged.
+     - Not shown by a run: in ``+test=discard_cut`` ``ENABLE`` falls at
+       least 15 cycles after the cut beat is taken, when it has left the port
+   * - D6
+     - The mend as a metal-only revision of 1.4 needs two new flip-flops and
+       changes the next state of the ingress, beat-buffer and classifier
+       registers that take the beat's valid and count, not the data inputs of
+       a few registers alone, as the project's metal revisions require.
+     - minor
+     - Release 1.5 is a new layout of the mended RTL, on the outline, pins,
+       bands and grid of 1.0, so its LEF and pin order stay those of 1.0.
+     - Run ``release-1.5``
+   * - D7
+     - ``VERSION`` keeps its value and ``REVISION`` reads 0 at new base
+       layers, so software cannot tell 1.5 from 1.4.
+     - minor
+     - None; adding a register is a new feature. The interface and the
+       README state it.
+     - None

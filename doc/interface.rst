@@ -8,17 +8,19 @@ signed coefficients at their column's scale, and timestamp fields become signed
 counters through a four-phase register port on its own clock. This document
 gives everything that can be observed at the ports, with ``LANES`` = 2.
 
-The text holds for releases 1.0 to 1.4.1. Release 1.2 is a new layout of the
+The text holds for releases 1.0 to 1.5. Release 1.2 is a new layout of the
 RTL of 1.1, so every rule given for 1.1 holds for 1.2 as well. Release 1.3
 runs ``core_clk`` at 870 ps in place of 952 ps and keeps the function and the
 cycle behaviour of 1.2 at every port, so every rule given for 1.2 holds for it.
 Release 1.4 adds spare cells and keeps the function and cycle behaviour of 1.3
 at every port, and release 1.4.1, a metal-only revision of 1.4, adds the
-read-only register ``REVISION`` and changes nothing else. Releases 1.0 and 1.1
-differ in one case only, the ``ENABLE`` bit of a ``CONTROL`` write served after
-both resets together (see `Requests after a core reset`_), and where a rule
-holds for some releases only the text names them. ``VERSION`` reads the same
-in all six.
+read-only register ``REVISION`` and changes nothing else. Release 1.5 is a new
+layout of the RTL of 1.4 that ends a record cut by ``ENABLE`` = 0 when a
+discard follows (see `Control and status`_), and changes nothing else.
+Releases 1.0 and 1.1 differ in one case only, the ``ENABLE`` bit of a
+``CONTROL`` write served after both resets together (see `Requests after a
+core reset`_), and where a rule holds for some releases only the text names
+them. ``VERSION`` reads the same in all seven.
 
 Ports
 -----
@@ -267,7 +269,8 @@ applies.
 
 #. The field is longer than 40 bytes, quotes included. Status format error.
 #. The field is the last of its record and the quote state is still set at the
-   end of the ``tlast`` beat. Status format error.
+   end of the ``tlast`` beat, or, from release 1.5, the record is one that a
+   discard ended after a cut (see `Control and status`_). Status format error.
 #. Otherwise the enclosing quotes are removed, then the null token is checked,
    then the lane's own rules apply.
 
@@ -493,7 +496,7 @@ register-port reset changes none of them.
      - ``REVISION``
      - ro
      - 0x00000001
-     - bits 7:0 metal revision, release 1.4.1 only
+     - bits 7:0 metal revision, release 1.4.1 only (0 elsewhere)
    * - 0x200 + 2c
      - ``DESC_LO[c]``
      - rw
@@ -522,10 +525,12 @@ writes.
 ``REVISION`` gives the metal revision of the layout, which counts the
 metal-only changes made on the base layers of a release (*Galeforce-PCE
 specification*, section Metal revisions). It reads 1 in release 1.4.1, its
-bits 31:8 read 0, and writes are ignored. Releases 1.0 to 1.4 have no
+bits 31:8 read 0, and writes are ignored. Releases 1.0 to 1.4 and 1.5 have no
 ``REVISION``, and address 0x006 reads 0 there as every unmapped address does,
 which is their metal revision. ``VERSION`` does not tell 1.4.1 from 1.4, so
-software that must know reads ``REVISION``.
+software that must know reads ``REVISION``. Neither register tells 1.5 from
+1.4, so software cannot learn from the block whether a discard ends a cut
+record (see `Control and status`_).
 
 Control and status
 ~~~~~~~~~~~~~~~~~~
@@ -541,6 +546,14 @@ accepted and dropped, so input resumes at a record start after an upstream that
 was left in mid-record. The dropped beats form no record of their own.
 Without ``DISCARD`` no beat is dropped, except that ``ENABLE`` = 0 pauses a
 discard, which goes on when ``ENABLE`` is set again.
+
+From release 1.5, when a discard starts while a record that ``ENABLE`` = 0
+cut is open, that record ends at the discard's ``tlast`` beat. Its last field,
+the one open at the cut, gives a format error if its column is decimal or
+timestamp, and the beat that carries it has ``m_axis_tlast``. A discard that
+starts with no record open adds nothing to the output. In releases 1.0 to
+1.4.1 the cut record does not end there: it continues with the first record
+after the dropped ``tlast`` beat.
 
 ``STATUS`` bit 2 (idle) is 1 when no record is open, no beat or group is held
 anywhere in the block and every FIFO is empty. It reads 1 after reset and after

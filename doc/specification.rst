@@ -16,7 +16,7 @@ are given in *Galeforce-PCE interface*. This document gives the design behind
 them: the pipeline and its latency, the memories, the clocks and resets, the
 floorplan and the throughput.
 
-The text holds for releases 1.0 to 1.4.1. Release 1.1 is the layout of 1.0
+The text holds for releases 1.0 to 1.5. Release 1.1 is the layout of 1.0
 with one change to the register side, made as an ECO: a mark that the host has
 dropped its request since the core reset, taken into the core's test of a new
 request (see `Stale requests`_). Release 1.2 is a new layout of the RTL of 1.1,
@@ -26,8 +26,10 @@ behaviour of 1.2 at every port and the same stages in every unit; `Timing`_
 gives what changed inside the units for it. Release 1.4 adds spare cells for
 metal-only changes (see `Spare cells`_) and keeps the behaviour of 1.3 at
 every port. Release 1.4.1 is the first metal revision of 1.4 and adds the
-read-only register ``REVISION`` (see `Metal revisions`_). Where a rule holds
-for some releases only the text names them.
+read-only register ``REVISION`` (see `Metal revisions`_). Release 1.5 is a new
+layout of the RTL of 1.4 in which a discard ends a record that ``ENABLE`` = 0
+cut (``stream_ingress`` and ``byte_classifier``, see `Pipeline`_ and `Field
+scheduling`_). Where a rule holds for some releases only the text names them.
 Netlist and layout figures are those of release 1.0 unless `Timing`_ names
 release 1.3 or `Spare cells`_ release 1.4.
 
@@ -57,6 +59,8 @@ together and leave together as one beat.
      - Valid at
    * - ``stream_ingress`` (``u_ingress``)
      - registered input slice with a two-entry skid buffer, discard window
+       (from release 1.5 a discard that starts in an open record passes its
+       ``tlast`` beat with no bytes)
      - 1
      - 1
    * - ``beat_buffer`` (``u_beat_buffer``)
@@ -290,10 +294,11 @@ the run fails if it is over 23 cycles.
 Field scheduling
 ~~~~~~~~~~~~~~~~
 
-The classifier delivers each beat with a mask of field-ending delimiters and the
-column of the field that holds byte 0. The quote state is the one loop that
-spans a whole beat. Its prefix parity per byte and the delimiter counts of the
-beat and of every prefix are computed a stage ahead for both values of the
+The classifier delivers each beat with a mask of field-ending delimiters, the
+column of the field that holds byte 0 and ``cls_quote_open``, set on a ``tlast``
+beat that ends inside quotes or, from release 1.5, holds no bytes. The quote state is the one loop
+that spans a whole beat. Its prefix parity per byte and the delimiter counts of
+the beat and of every prefix are computed a stage ahead for both values of the
 incoming quote state, so the loop itself is a 2:1 select, an XOR and a 9-bit
 add.
 
@@ -1032,7 +1037,8 @@ Metal revisions
 A release number names the base layers of a layout. A change made in metal
 alone on those layers keeps the number and raises the metal revision, which is
 0 at each release of new base layers and counts the metal-only changes made on
-them since. Release 1.4.1 is revision 1 of 1.4. The register ``REVISION``
+them since. Release 1.4.1 is revision 1 of 1.4, and release 1.5, a new layout,
+is revision 0 of its base layers. The register ``REVISION``
 reads the metal revision in bits 7:0 (*Galeforce-PCE interface*, section
 Register map), while ``VERSION`` keeps its value. Releases 1.0 to 1.4 read 0
 at its address.

@@ -310,6 +310,7 @@ class Block:
         self.types = [TYPE_SKIP] * COLUMNS
         self.discarding = False
         self.record_count = 0
+        self.open_record = bytearray()
 
     @property
     def delimiter(self):
@@ -418,13 +419,27 @@ class Block:
             self.count_format_error()
         return Slot(item.column, value, status)
 
+    def end_record(self, cut):
+        """Slots and fields of the open record, whose last field is unfinished if ENABLE = 0 cut it."""
+        record_fields = split_record(self.record_count, bytes(self.open_record), self.delimiter, self.quote)
+        if cut:
+            record_fields[-1].quote_open = True
+        slots = [self.slot(item) for item in record_fields]
+        self.record_count += 1
+        self.open_record = bytearray()
+        return [slot for slot in slots if slot is not None], record_fields
+
     def traffic(self, beats):
-        """Slot lists of the records in a list of (bytes, last) beats."""
+        """Slot lists of the records that end in a list of (bytes, last) beats.
+
+        A record that the list leaves open stays open, as ENABLE = 0 leaves it,
+        and the next call continues it. A discard that starts in an open record
+        ends that record at its tlast beat.
+        """
         if not self.control & CONTROL_ENABLE:
             raise ValueError("traffic while ENABLE is 0 is never accepted")
         records = []
         fields = []
-        pending = bytearray()
         for data, last in beats:
             if not 1 <= len(data) <= 32:
                 raise ValueError("a beat holds 1 to 32 bytes")
@@ -433,17 +448,16 @@ class Block:
             if self.discarding:
                 if last:
                     self.discarding = False
+                    if self.open_record:
+                        record_slots, record_fields = self.end_record(True)
+                        records.append(record_slots)
+                        fields.append(record_fields)
                 continue
-            pending += data
+            self.open_record += data
             if last:
-                record_fields = split_record(self.record_count, bytes(pending), self.delimiter, self.quote)
-                slots = [self.slot(item) for item in record_fields]
-                records.append([slot for slot in slots if slot is not None])
+                record_slots, record_fields = self.end_record(False)
+                records.append(record_slots)
                 fields.append(record_fields)
-                self.record_count += 1
-                pending = bytearray()
-        if pending:
-            raise ValueError("stream ends inside a record")
         return records, fields
 
 
@@ -467,6 +481,8 @@ def run(setup, beats, check=(), lanes=LANES):
 
     apply(setup, "setup")
     records, fields = block.traffic(beats)
+    if block.open_record:
+        raise ValueError("stream ends inside a record")
     apply(check, "check")
     return Result(records, block.registers(), reads, fields)
 

@@ -117,6 +117,44 @@ class RecordTest(unittest.TestCase):
         self.assertEqual(result.records, [[model.Slot(0, 1, 0)]])
         self.assertEqual(result.registers["FORMAT_ERROR_COUNT"], 44)
 
+    def test_discard_after_cut(self):
+        tail = [(b"21,22,23,24,25,26,27,28,29,20,2,", False), (b"31,32", True), (b"41,42,43", True), (b"51,52", True)]
+        later = [[model.Slot(0, 41, 0), model.Slot(1, 42, 0), model.Slot(2, 43, 0)],
+                 [model.Slot(0, 51, 0), model.Slot(1, 52, 0)]]
+        front = [model.Slot(column, 11 + column, 0) for column in range(6)]
+        cuts = [(b"11,12,13,14,15,16,00000000001999", front + [model.Slot(6, 0, 0x8)]),
+                (b"11,12,13,14,15,16,17,18,19,2000,",
+                 front + [model.Slot(6, 17, 0), model.Slot(7, 18, 0), model.Slot(8, 19, 0), model.Slot(9, 2000, 0),
+                          model.Slot(10, 0, 0x8)]),
+                (b'11,12,13,14,15,16,"1999,2999,399', front + [model.Slot(6, 0, 0x8)])]
+        for first, cut_slots in cuts:
+            block = model.Block()
+            for column in range(16):
+                for _, address, data in model.descriptor_writes(column, model.descriptor(1)):
+                    block.write(address, data)
+            block.write(model.ADDRESS_CONTROL, 1)
+            self.assertEqual(block.traffic([(first, False)]), ([], []))
+            block.write(model.ADDRESS_CONTROL, 0)
+            block.write(model.ADDRESS_CONTROL, 3)
+            self.assertEqual(block.read(model.ADDRESS_STATUS), 0x7)
+            records, fields = block.traffic(tail)
+            self.assertEqual(records, [cut_slots] + later)
+            self.assertEqual([item.column for item in fields[1]], [0, 1, 2])
+            self.assertEqual(block.read(model.ADDRESS_FORMAT_ERROR_COUNT), 1)
+            self.assertEqual(block.read(model.ADDRESS_STATUS), 0x5)
+
+        # cut at a record end: the discard drops the next record whole
+        block = model.Block()
+        block.write(0x200, model.descriptor(1))
+        block.write(0x201, 0)
+        block.write(model.ADDRESS_CONTROL, 1)
+        self.assertEqual(block.traffic([(b"11,12,13", True)])[0], [[model.Slot(0, 11, 0)]])
+        block.write(model.ADDRESS_CONTROL, 0)
+        block.write(model.ADDRESS_CONTROL, 3)
+        records, _ = block.traffic(tail)
+        self.assertEqual(records, [[model.Slot(0, 41, 0)], [model.Slot(0, 51, 0)]])
+        self.assertEqual(block.read(model.ADDRESS_FORMAT_ERROR_COUNT), 0)
+
 
 class RegisterTest(unittest.TestCase):
 

@@ -146,7 +146,9 @@ module byte_classifier (
     cls_last <= mark_last;
     cls_end_mask <= quote_state ? ends_inside : ends_outside;
     cls_column <= column_now;
-    cls_quote_open <= mark_last & quote_next;
+    // a record end inside quotes, or a tlast beat of no bytes, which ends a record that
+    // ENABLE = 0 cut: either way the last field is unfinished
+    cls_quote_open <= mark_last & (quote_next | (mark_count == 6'd0));
   end
 
 endmodule

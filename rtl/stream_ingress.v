@@ -78,11 +78,18 @@ module stream_ingress (
   endgenerate
 
   // enable edge and discard window
+  // A record is open while the last beat that entered the block had no tlast. A discard
+  // that starts in an open record, which ENABLE = 0 cut, does not drop the tlast beat that
+  // ends it: that beat enters with no bytes, and ends the cut record in the block.
   reg enable_seen;
+  reg record_open;
+  reg port_cut_held;
 
   wire port_fresh = port_loaded & port_valid;
-  wire port_drop = port_fresh & discarding;
+  wire port_cut = port_fresh ? (discarding & port_last & record_open) : port_cut_held;
+  wire port_drop = port_fresh & discarding & ~port_cut;
   wire port_held = port_valid & ~port_used & ~port_drop;
+  wire [5:0] port_bytes = port_cut ? 6'd0 : port_count;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -106,7 +113,7 @@ module stream_ingress (
 
   assign beat_valid = skid_valid | port_held;
   assign beat_data = skid_valid ? skid_data : port_data;
-  assign beat_count = skid_valid ? skid_count : port_count;
+  assign beat_count = skid_valid ? skid_count : port_bytes;
   assign beat_last = skid_valid ? skid_last : port_last;
 
   wire port_out = ~skid_valid & port_held & beat_ready;
@@ -126,7 +133,7 @@ module stream_ingress (
 
   always @(posedge skid_clk) begin
     skid_data <= port_data;
-    skid_count <= port_count;
+    skid_count <= port_bytes;
     skid_last <= port_last;
   end
 
@@ -137,8 +144,14 @@ module stream_ingress (
       port_loaded <= 1'b0;
       port_used <= 1'b1;
       s_axis_tready <= 1'b0;
+      record_open <= 1'b0;
+      port_cut_held <= 1'b0;
     end else begin
       skid_valid <= skid_next;
+      if (port_out | port_skid) begin
+        record_open <= ~port_last;
+      end
+      port_cut_held <= port_cut;
       port_loaded <= s_axis_tready;
       port_used <= ~s_axis_tready & (port_used | port_leaves);
       s_axis_tready <= enable & ~(skid_next & port_next);

@@ -14,14 +14,14 @@ SCAN_NETLIST ?= $(CHECK_VIEWS)/galeforce_pce.v
 CHECK_CORNERS ?= SS FF TT
 CHECK_MODES ?= func shift
 
-.PHONY: checks check-held-enable check-latency-empty-fifos selftest-latency-empty-fifos check-clock-gating-final check-clock-slew check-clock-layers check-m7 check-vt check-scan-verilator check-selftest \
+.PHONY: checks check-held-enable check-discard-cut-lanes1 check-latency-empty-fifos selftest-latency-empty-fifos check-clock-gating-final check-clock-slew check-clock-layers check-m7 check-vt check-scan-verilator check-selftest \
 	selftest-layout selftest-clock-slew selftest-scan-verilator selftest-abstract selftest-floorplan \
 	check-abstract-1.0 selftest-abstract-1.0 check-spares selftest-spares selftest-spares-edit
 
 checks: check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan check-clock-gating-final \
 	check-abstract-drc check-abstract-1.0 check-liberty clock-figures check-held-enable check-latency-empty-fifos check-scan-enable \
 	equiv-timestamp equiv-1.3 check-decimal-unit prove-decimal-split check-unit-benches check-spares \
-	$(if $(ECO_PATCH_DIR),eco-source-checks)
+	check-discard-cut-lanes1 $(if $(ECO_PATCH_DIR),eco-source-checks)
 
 # both resets across a held CONTROL write at each of 60 offsets, a run that
 # the sign-off bench does not hold
@@ -31,6 +31,16 @@ check-held-enable:
 		tests/run_bench.sh > $(CHECKS_BUILD)/held_enable.log 2>&1; status=$$?; \
 	grep -E '^test=' $(CHECKS_BUILD)/held_enable.log; \
 	grep -h -A6 '^sweep result' $(CHECKS_BUILD)/held_enable/logs/*.log; \
+	exit $$status
+
+# the discard test with the block and the bench at LANES = 1, which the sign-off
+# bench, built at the default of 2, does not cover
+check-discard-cut-lanes1:
+	@mkdir -p $(CHECKS_BUILD)
+	BENCH_BUILD=$(CHECKS_BUILD)/discard_cut_lanes1 BENCH_LANES=1 BENCH_PLUSARGS="+test=discard_cut" \
+		tests/run_bench.sh > $(CHECKS_BUILD)/discard_cut_lanes1.log 2>&1; status=$$?; \
+	cat $(CHECKS_BUILD)/discard_cut_lanes1.log; \
+	grep -h '^cut case' $(CHECKS_BUILD)/discard_cut_lanes1/logs/*.log; \
 	exit $$status
 
 # latency with the FIFOs empty, every field of a beat of 32 empty fields and of

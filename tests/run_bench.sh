@@ -31,10 +31,30 @@ else
   design+=("$cell_model")
 fi
 
+# BENCH_LANES builds the bench, and a copy of the top whose LANES defaults to it, because the bench
+# instantiates the block without parameters as it does a netlist
+lanes=""
+if [ -n "${BENCH_LANES:-}" ]; then
+  top_copy=$build/lanes/galeforce_pce.v
+  mkdir -p "$build/lanes"
+  rm -f "$top_copy"
+  for i in "${!design[@]}"; do
+    if [ "$(basename "${design[$i]}")" = galeforce_pce.v ]; then
+      sed "s/^    parameter LANES = 2\$/    parameter LANES = $BENCH_LANES/" "${design[$i]}" > "$top_copy"
+      design[$i]=$top_copy
+    fi
+  done
+  if ! grep -qs "^    parameter LANES = $BENCH_LANES\$" "$top_copy"; then
+    echo "no LANES default of galeforce_pce.v among the design sources to set to $BENCH_LANES"
+    exit 1
+  fi
+  lanes=-GLANES=$BENCH_LANES
+fi
+
 mkdir -p "$build/logs"
 rm -f "$build"/logs/*.log
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module galeforce_pce_tb --Mdir "$build/obj" -o galeforce_pce_tb \
+  --top-module galeforce_pce_tb --Mdir "$build/obj" -o galeforce_pce_tb $lanes \
   "${bench[@]}" "${design[@]}" > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -n 30 "$build/build.log"

@@ -96,6 +96,7 @@ module front_slice_tb;
   int port_sent = 0;
   int port_seen = 0;
   int port_expect = 0;
+  int port_cut = -1;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -115,7 +116,8 @@ module front_slice_tb;
       end
       beat_ready <= ($urandom_range(0, 99) < sink_percent);
       if (beat_valid && beat_ready) begin
-        if (beat_data != beat_pattern(port_expect) || beat_count != beat_size(port_expect) || beat_last != beat_end(port_expect)) begin
+        if (beat_data != beat_pattern(port_expect) || beat_last != beat_end(port_expect)
+            || beat_count != ((port_expect == port_cut) ? 6'd0 : beat_size(port_expect))) begin
           $display("ERROR ingress beat %0d: got word %0d count %0d", port_expect, beat_data[31:0] / 8, beat_count);
           errors++;
         end
@@ -220,12 +222,20 @@ module front_slice_tb;
       errors++;
     end
 
-    // discard up to the first tlast after enable rises again
+    // discard up to the first tlast after enable rises again; when the last beat passed had no
+    // tlast, that tlast beat passes with no bytes and ends the open record
     enable <= 1'b0;
     repeat (5) @(posedge clk);
     for (int serial = port_sent; ; serial++) begin
       if (beat_end(serial)) begin
-        port_expect = serial + 1;
+        if (port_sent > 0 && !beat_end(port_sent - 1)) begin
+          port_cut = serial;
+          port_expect = serial;
+          $display("front slice: discard in an open record, beat %0d passes with no bytes", serial);
+        end else begin
+          port_expect = serial + 1;
+          $display("front slice: discard at a record start, beats %0d to %0d dropped", port_sent, serial);
+        end
         break;
       end
     end
