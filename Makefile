@@ -90,22 +90,19 @@ spare-surroundings: $(FLOW_BUILD)/6_detail_place.odb
 		|| { tail -n 30 $(FLOW_BUILD)/spare_surroundings.log; exit 1; }
 	@sed -n '/^group /,$$p' $(FLOW_BUILD)/spare_surroundings.log
 
-# release 1.4.1: a metal-only change of the 1.4 database, whose hand-off
-# checksums are listed in the 1.4 record
-ECO_PATCH_DIR ?= eco
-ECO_BASE_RECORD ?= runs/release-1.4.rst
-ECO_KIND ?= metal
-ECO_REGISTERS_EXPECTED ?= u_control.read_data[0]
+# Release 1.5 is a layout of its own. The ECO stages of earlier releases
+# (flow/functional_eco.mk, flow/metal_eco.mk, tools/eco_registers.mk, eco/)
+# and the proof of 1.4 against 1.3 (tools/release_equiv.mk) are not part of
+# this build; the commits of those releases run them.
+ECO_PATCH_DIR :=
 
--include flow/backend.mk flow/handoff.mk scripts/checks.mk tools/checks.mk flow/functional_eco.mk tools/unit_equiv.mk \
-	tools/release_equiv.mk tools/eco_registers.mk flow/metal_eco.mk
+-include flow/backend.mk flow/handoff.mk scripts/checks.mk tools/checks.mk tools/unit_equiv.mk
 -include tests/formal/formal.mk
 
 # sign-off
 # The whole chain from the checkout to GDS and the views, the sign-off command
 # on them with its figures recorded in runs/signoff.csv, then the project's
-# own checks; then the same for the metal-only change of 1.4.1 on that
-# database. The checks run even when the command fails, so that every miss
+# own checks. The checks run even when the command fails, so that every miss
 # is known in one pass. Thread counts are pinned: 8 in the flow, 4 here.
 SIGNOFF_THREADS := 4
 SIGNOFF_FLAGS ?= --record
@@ -115,5 +112,4 @@ signoff: views picture unit-picture worst-paths
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D views=$(VIEW_DIR) -D synth_dir=$(SYNTH_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status

@@ -4,9 +4,9 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 PLACED_DEF ?= build/flow/6_detail_place.def
 PLACED_NETLIST ?= build/flow/6_detail_place.v
 
-.PHONY: ci ci-signoff ci-equiv ci-early ci-eco
-ci: ci-signoff place ci-equiv ci-early check-floorplan check-decimal-unit check-unit-benches ci-eco
-	@echo "ci: 8 passed, 0 failed"
+.PHONY: ci ci-signoff ci-equiv ci-early
+ci: ci-signoff place ci-equiv ci-early check-floorplan check-decimal-unit check-unit-benches
+	@echo "ci: 7 passed, 0 failed"
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
@@ -17,9 +17,3 @@ ci-equiv: place
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
-
-# release 1.4.1: the patched sources' own checks, and the sign-off bench on
-# the patched RTL and testbench
-ci-eco:
-	$(MAKE) eco-source-checks
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only design,bench --out build/signoff/ci_eco

@@ -7,7 +7,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS FF
 HANDOFF_KIT := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: handoff handoff-base handoff-files check-abstract-drc selftest-abstract-drc check-liberty selftest-liberty \
+.PHONY: handoff handoff-files check-abstract-drc selftest-abstract-drc check-liberty selftest-liberty \
 	clock-figures selftest-clock-figures
 
 # hand-off to the chip
@@ -19,11 +19,7 @@ handoff_made := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 	$(TOP).clock_layers.txt $(TOP).scan_chains.txt $(TOP).spares.txt
 handoff_files := $(addprefix $(HANDOFF_DIR)/,$(handoff_copied) $(handoff_made))
 
-# With a change on the base (ECO_PATCH_DIR), handoff writes the change's set
-# and handoff-base the base's; without one both write the base's.
-handoff: $(if $(ECO_PATCH_DIR),eco-handoff,handoff-base)
-
-handoff-base: views handoff-files
+handoff: views handoff-files
 
 handoff-files: $(HANDOFF_DIR)/SHA256SUMS
 	@cat $<

@@ -20,8 +20,8 @@ CHECK_MODES ?= func shift
 
 checks: check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan check-clock-gating-final \
 	check-abstract-drc check-abstract-1.0 check-liberty clock-figures check-held-enable check-latency-empty-fifos check-scan-enable \
-	equiv-timestamp equiv-1.3 check-decimal-unit prove-decimal-split check-unit-benches check-spares \
-	check-discard-cut-lanes1 $(if $(ECO_PATCH_DIR),eco-source-checks)
+	equiv-timestamp check-decimal-unit prove-decimal-split check-unit-benches check-spares \
+	check-discard-cut-lanes1
 
 # both resets across a held CONTROL write at each of 60 offsets, a run that
 # the sign-off bench does not hold
@@ -154,8 +154,8 @@ expect_failure = $(1) > $(2) 2>&1; status=$$?; grep -E 'FAIL|MISMATCH|[1-9][0-9]
 check-selftest: selftest-layout selftest-clock-slew selftest-scan selftest-scan-verilator selftest-reset-x selftest-clock-gating \
 	selftest-floorplan selftest-abstract-drc selftest-abstract-1.0 selftest-liberty selftest-clock-figures \
 	selftest-inserted-cells selftest-scan-enable selftest-endpoint-kinds selftest-equiv-timestamp \
-	selftest-equiv-1.3 selftest-prove-decimal selftest-prove-decimal-split selftest-unit-back selftest-spares \
-	selftest-spares-edit selftest-latency-empty-fifos $(if $(ECO_PATCH_DIR),eco-selftest eco-sources-selftest selftest-trunk-account)
+	selftest-prove-decimal selftest-prove-decimal-split selftest-unit-back selftest-spares \
+	selftest-spares-edit selftest-trunk-account selftest-latency-empty-fifos
 
 selftest-layout:
 	@mkdir -p $(selftest_build)
@@ -455,14 +455,14 @@ selftest-unit-back:
 		|| { echo "selftest: a back bench that the change does not reach failed"; exit 1; }
 
 # trunk account
-# Every clock trunk wire off M6 and M7 in the routed layout of 1.4.1, with the
-# least wire that the tracks and pin shapes force at each trunk pin and the
-# rest by cause, and pictures of two pins' wiring. It reads the trunk nets as
-# the trunk check does and fails nothing; it runs outside CI (about three
+# Every clock trunk wire off M6 and M7 in the routed layout, with the least
+# wire that the tracks and pin shapes force at each trunk pin and the rest by
+# cause, and pictures of two pins' wiring. It reads the trunk nets as the
+# trunk check does and fails nothing; it runs outside CI (about three
 # minutes).
-TRUNK_ACCOUNT_DEF ?= $(ECO_FLOW)/views/galeforce_pce.def
+TRUNK_ACCOUNT_DEF ?= $(VIEW_DIR)/galeforce_pce.def
 TRUNK_ACCOUNT_DIR ?= build/trunk_account
-TRUNK_ACCOUNT_PREREQ ?= eco-views
+TRUNK_ACCOUNT_PREREQ ?= views
 TRUNK_ACCOUNT_WORKED ?= clkbuf_leaf_4_reg_clk/A clkbuf_leaf_20_core_clk/A \
 	u_beat_buffer.g_side\[15\].u_gate_side.u_cell/CLK clkbuf_leaf_48_core_clk/A
 TRUNK_ACCOUNT_GDS ?= $(TRUNK_ACCOUNT_DEF:.def=.gds)
