@@ -5,8 +5,9 @@ PLACED_DEF ?= build/flow/6_detail_place.def
 PLACED_NETLIST ?= build/flow/6_detail_place.v
 
 .PHONY: ci ci-signoff ci-equiv ci-early
-ci: ci-signoff place ci-equiv ci-early check-floorplan check-decimal-unit check-unit-benches
-	@echo "ci: 7 passed, 0 failed"
+ci: ci-signoff place ci-equiv ci-early check-floorplan check-decimal-unit check-unit-benches check-discard-cut \
+	check-discard-cut-lanes1
+	@echo "ci: 9 passed, 0 failed"
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)

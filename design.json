@@ -82,7 +82,7 @@
       "+test=reset_core +case=reset",
       "+test=reset_reg +case=workload",
       "+test=reset_both +case=reset",
-      "+test=reset_cross +discard_cut"
+      "+test=reset_cross"
     ]
   },
   "spec": "doc/specification.rst",

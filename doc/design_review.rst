@@ -41,7 +41,8 @@ Ordinary operation
        the limit is missed (51 cycles for the last of 32 empty timestamp fields
        in one beat), and the miss is listed.
      - ``+test=latency``, ``+test=manyfields``, ``+test=latency_worst``
-       (outside the sign-off runs, run by ``make check-latency-empty-fifos``)
+       (directed bench, outside the sign-off runs, run by ``make
+       check-latency-empty-fifos``)
    * - A rate measured at the input reads 32 bytes per cycle for about 900 beats
        while the 128-beat buffer hides a scheduler running at 27.4.
      - minor
@@ -862,8 +863,9 @@ laid out anew. The rows give the cases worked through the mend.
        inside quotes, so the lane gives the field a format error. Such a beat
        cannot come from the port, where ``s_axis_tkeep`` = 0 breaks the
        protocol.
-     - ``+test=discard_cut`` (cut inside a field, inside quotes, inside a
-       timestamp field, after a delimiter)
+     - ``+test=discard_cut`` of the directed bench (``make
+       check-discard-cut``, ``LANES`` = 2 and 1): cut inside a field, inside
+       quotes, inside a timestamp field, after a delimiter
    * - D2
      - A cut that falls right after a delimiter leaves an empty field open,
        which an empty null token would report as null.

@@ -49,6 +49,16 @@ takes 1.4 without a change of placement, routing or software. The spare
 flip-flops are in the scan chains, so the chains are longer by them and a
 tester's patterns must be generated again for 1.4.
 
+Release 1.5 is a new layout of the RTL of 1.4 with one change of function:
+a discard ends a record that ``ENABLE`` = 0 cut (*Galeforce-PCE interface*,
+section Control and status). Its outline, pins, pin order, LEF abstract, M7
+bands and power grid are those of 1.0, and its ``core_clk`` period that of
+1.3, so a chip built around 1.4 or 1.4.1 takes 1.5 without a change of
+placement or routing. Its placement, clock trees, scan chains, spare cells'
+places and timing views are its own, so a tester's patterns must be generated
+again, and a metal-only change made for 1.4 does not apply to it. It has no
+``REVISION`` register, and address 0x006 reads 0 as in 1.4.
+
 Outline
 -------
 
@@ -457,12 +467,11 @@ views of release 1.1 are written from the ECO database, with the LEF abstract
 and pin order of 1.0. Those of release 1.2 are written from its own database,
 and ``make check-abstract-1.0`` compares its LEF abstract and pin order with
 the checksums of the 1.0 hand-off.
-``make handoff-base`` runs ``make views``, then copies the chip's set into
+``make handoff`` runs ``make views``, then copies the chip's set into
 ``build/flow/handoff``, writes the files the views lack and lists the
-checksums in ``SHA256SUMS``. ``make handoff`` does the same for release
-1.4.1 from the database of its metal-only change, into
-``build/eco/flow/handoff``, with the spares that the change uses marked in the
-spare list; ``make handoff-base`` writes the set of release 1.4, its base.
+checksums in ``SHA256SUMS``. The set of release 1.4.1 is written from the
+database of its metal-only change by ``make handoff`` at its commit, with the
+spares that the change uses marked in the spare list.
 
 =====================================  =======  ===============================================
 File                                   Target   Use

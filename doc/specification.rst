@@ -1108,6 +1108,17 @@ files with it.
    * - ``reset``
      - independent records of 4 to 8 fields for the reset runs
 
+Two directed tests stand outside the sign-off bench, whose top is fixed and
+holds twelve runs at most: ``tests/run_bench.sh`` with ``BENCH_DIRECTED``
+builds them into a copy of the bench's top with ``LANES`` a parameter. The
+test ``discard_cut`` (``make check-discard-cut`` and
+``check-discard-cut-lanes1``, ``LANES`` = 2 and 1) cuts a record by
+``ENABLE`` = 0 inside a field, after a delimiter, inside quotes, at a record
+end, in a timestamp or skip column and beyond column 255, discards the
+upstream's tail and checks every slot and counter after it. The test
+``latency_worst`` (``make check-latency-empty-fifos``) is described in
+`Latency`_.
+
 The units that release 1.3 changed have checks of their own against their
 text of release 1.2 (commit 481594d), beside the top-level bench, which runs
 unchanged at 870 ps.

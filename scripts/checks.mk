@@ -14,14 +14,14 @@ SCAN_NETLIST ?= $(CHECK_VIEWS)/galeforce_pce.v
 CHECK_CORNERS ?= SS FF TT
 CHECK_MODES ?= func shift
 
-.PHONY: checks check-held-enable check-discard-cut-lanes1 check-latency-empty-fifos selftest-latency-empty-fifos check-clock-gating-final check-clock-slew check-clock-layers check-m7 check-vt check-scan-verilator check-selftest \
+.PHONY: checks check-held-enable check-discard-cut check-discard-cut-lanes1 check-latency-empty-fifos selftest-latency-empty-fifos check-clock-gating-final check-clock-slew check-clock-layers check-m7 check-vt check-scan-verilator check-selftest \
 	selftest-layout selftest-clock-slew selftest-scan-verilator selftest-abstract selftest-floorplan \
 	check-abstract-1.0 selftest-abstract-1.0 check-spares selftest-spares selftest-spares-edit
 
 checks: check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan check-clock-gating-final \
 	check-abstract-drc check-abstract-1.0 check-liberty clock-figures check-held-enable check-latency-empty-fifos check-scan-enable \
 	equiv-timestamp check-decimal-unit prove-decimal-split check-unit-benches check-spares \
-	check-discard-cut-lanes1
+	check-discard-cut check-discard-cut-lanes1
 
 # both resets across a held CONTROL write at each of 60 offsets, a run that
 # the sign-off bench does not hold
@@ -33,22 +33,29 @@ check-held-enable:
 	grep -h -A6 '^sweep result' $(CHECKS_BUILD)/held_enable/logs/*.log; \
 	exit $$status
 
-# the discard test with the block and the bench at LANES = 1, which the sign-off
-# bench, built at the default of 2, does not cover
-check-discard-cut-lanes1:
+# the discard after a cut record, a directed test that the sign-off bench
+# does not hold, at LANES = 2 and 1 (tests/run_bench.sh, BENCH_DIRECTED)
+define discard_cut
 	@mkdir -p $(CHECKS_BUILD)
-	BENCH_BUILD=$(CHECKS_BUILD)/discard_cut_lanes1 BENCH_LANES=1 BENCH_PLUSARGS="+test=discard_cut" \
-		tests/run_bench.sh > $(CHECKS_BUILD)/discard_cut_lanes1.log 2>&1; status=$$?; \
-	cat $(CHECKS_BUILD)/discard_cut_lanes1.log; \
-	grep -h '^cut case' $(CHECKS_BUILD)/discard_cut_lanes1/logs/*.log; \
+	BENCH_BUILD=$(CHECKS_BUILD)/discard_cut_lanes$(1) BENCH_DIRECTED=1 BENCH_LANES=$(1) BENCH_PLUSARGS="+test=discard_cut" \
+		tests/run_bench.sh > $(CHECKS_BUILD)/discard_cut_lanes$(1).log 2>&1; status=$$?; \
+	cat $(CHECKS_BUILD)/discard_cut_lanes$(1).log; \
+	grep -h '^cut case' $(CHECKS_BUILD)/discard_cut_lanes$(1)/logs/*.log; \
 	exit $$status
+endef
+
+check-discard-cut:
+	$(call discard_cut,2)
+
+check-discard-cut-lanes1:
+	$(call discard_cut,1)
 
 # latency with the FIFOs empty, every field of a beat of 32 empty fields and of
 # records of 2, 4 and 8 such beats, a run that the sign-off bench does not hold
 # (LATENCY_PLUSARGS=+beat_fields=N sends beats of N fields instead)
 check-latency-empty-fifos:
 	@mkdir -p $(CHECKS_BUILD)
-	BENCH_BUILD=$(CHECKS_BUILD)/latency_empty_fifos BENCH_PLUSARGS="$(strip +test=latency_worst $(LATENCY_PLUSARGS))" \
+	BENCH_BUILD=$(CHECKS_BUILD)/latency_empty_fifos BENCH_DIRECTED=1 BENCH_PLUSARGS="$(strip +test=latency_worst $(LATENCY_PLUSARGS))" \
 		tests/run_bench.sh > $(CHECKS_BUILD)/latency_empty_fifos.log 2>&1; status=$$?; \
 	cat $(CHECKS_BUILD)/latency_empty_fifos.log; \
 	grep -h -e '^record ' -e '^latency account' $(CHECKS_BUILD)/latency_empty_fifos/logs/*.log; \
@@ -56,7 +63,7 @@ check-latency-empty-fifos:
 
 # The check must pass on beats of four fields, which one group a cycle takes
 # within 23 cycles, and fail on beats of five.
-latency_bench = BENCH_BUILD=$(1) BENCH_PLUSARGS="+test=latency_worst $(2)" tests/run_bench.sh
+latency_bench = BENCH_BUILD=$(1) BENCH_DIRECTED=1 BENCH_PLUSARGS="+test=latency_worst $(2)" tests/run_bench.sh
 
 selftest-latency-empty-fifos:
 	@mkdir -p $(selftest_build)

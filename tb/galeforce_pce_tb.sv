@@ -1,9 +1,8 @@
 `timescale 1ns/1ps
 
-module galeforce_pce_tb #(
-  parameter int LANES = 2
-);
+module galeforce_pce_tb;
 
+  localparam int LANES = 2;
   localparam int LATENCY_LIMIT = 23;
   localparam real RATE_GOAL = 32.0;
   localparam real REG_PERIOD_NS = 5.0;
@@ -128,9 +127,7 @@ module galeforce_pce_tb #(
   `include "tb_registers.svh"
   `include "tb_reset_sweep.svh"
   `include "tb_scoreboard.svh"
-  `include "tb_discard_cut.svh"
   `include "tb_tests.svh"
-  `include "tb_latency_worst.svh"
 
   initial begin : main
     string test_name;
@@ -142,7 +139,7 @@ module galeforce_pce_tb #(
       sink_random_state = sink_random_state ^ (seed * 7919);
     end
     if ($value$plusargs("case=%s", case_name)) load_case();
-    else if (test_name != "reset_cross" && test_name != "reset_held_enable" && test_name != "discard_cut" && test_name != "latency_worst") fatal($sformatf("test %s needs +case=NAME", test_name));
+    else if (test_name != "reset_cross" && test_name != "reset_held_enable") fatal($sformatf("test %s needs +case=NAME", test_name));
     watchdog_cycles = 200000 + 80 * longint'(beat_total);
     $display("test %s, core_clk %0.3f ns, reg_clk %0.3f ns", test_name, core_period_ns, REG_PERIOD_NS);
 
@@ -156,17 +153,13 @@ module galeforce_pce_tb #(
       "manyfields": test_manyfields();
       "registers": test_registers();
       "latency": test_latency();
-      "latency_worst": test_latency_worst();
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
       "reset_cross": test_reset_cross();
-      "discard_cut": test_discard_cut();
       "reset_held_enable": test_reset_held_enable();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
-    // +discard_cut runs the discard test after another, because the sign-off bench holds twelve runs at most
-    if (test_name != "discard_cut" && $test$plusargs("discard_cut")) test_discard_cut();
     finish_run();
   end
 

@@ -31,10 +31,31 @@ else
   design+=("$cell_model")
 fi
 
-# BENCH_LANES builds the bench, and a copy of the top whose LANES defaults to it, because the bench
-# instantiates the block without parameters as it does a netlist
+# BENCH_DIRECTED builds the directed tests that the sign-off bench does not hold, the discard
+# after a cut record (tb/tb_discard_cut.svh) and latency with the FIFOs empty
+# (tb/tb_latency_worst.svh), into a copy of the bench's top, which stays as it is, with LANES a
+# parameter of the copy
+if [ -n "${BENCH_DIRECTED:-}" ]; then
+  bench_copy=$build/directed/galeforce_pce_tb.sv
+  mkdir -p "$build/directed"
+  perl -0pe '
+    $n += s/module galeforce_pce_tb;\n\n  localparam int LANES = 2;\n/module galeforce_pce_tb #(\n  parameter int LANES = 2\n);\n\n/;
+    $n += s/(  `include "tb_tests.svh"\n)/  `include "tb_discard_cut.svh"\n  `include "tb_latency_worst.svh"\n$1/;
+    $n += s/test_name != "reset_held_enable"\)/test_name != "reset_held_enable" \&\& test_name != "discard_cut" \&\& test_name != "latency_worst")/;
+    $n += s/(      default: fatal\()/      "discard_cut": test_discard_cut();\n      "latency_worst": test_latency_worst();\n$1/;
+    END { exit($n == 4 ? 0 : 1) }
+  ' tb/galeforce_pce_tb.sv > "$bench_copy" || { echo "the bench's top does not take the directed tests"; exit 1; }
+  for i in "${!bench[@]}"; do
+    [ "${bench[$i]}" = tb/galeforce_pce_tb.sv ] && bench[$i]=$bench_copy
+  done
+  grep -qx -- "$bench_copy" <(printf '%s\n' "${bench[@]}") || { echo "no tb/galeforce_pce_tb.sv among the bench files"; exit 1; }
+fi
+
+# BENCH_LANES builds the directed bench, and a copy of the block's top whose LANES defaults to it,
+# because the bench instantiates the block without parameters as it does a netlist
 lanes=""
 if [ -n "${BENCH_LANES:-}" ]; then
+  [ -n "${BENCH_DIRECTED:-}" ] || { echo "BENCH_LANES needs BENCH_DIRECTED, since the bench's top fixes LANES"; exit 1; }
   top_copy=$build/lanes/galeforce_pce.v
   mkdir -p "$build/lanes"
   rm -f "$top_copy"
