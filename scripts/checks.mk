@@ -277,20 +277,24 @@ selftest-spares: $(FLOW_BUILD)/6_detail_place.odb
 	@grep -q '^FAIL  ties: .*u_spare_5.u_nand2 A is on reg_addr\[0\]' $(selftest_build)/spare_input_moved.log
 
 # The test edit list takes the AOI22 and an inverter of u_spare_2 into use on
-# nets of the control registers, and names the nets of the 1.4 layout, which
-# SPARE_EDIT_LAYOUT must be. Its copy rewired by the list must pass with the
-# list against the 1.4 layout and mark the two cells used. It must fail with
-# the inverter left out of the list, with the inverter listed but left on its
-# ties, with a line of three fields and a pin the cell lacks, and with a wrong
-# 1.4 net.
+# nets of the control registers. It names the base layout's nets in braces,
+# which tests/cases/spare_edit_resolve.py fills in from SPARE_EDIT_LAYOUT. Its
+# copy rewired by the list must pass with the list against the base layout
+# and mark the two cells used. It must fail with the inverter left out of the
+# list, with the inverter listed but left on its ties, with a line of three
+# fields and a pin the cell lacks, and with a wrong base net.
 SPARE_EDIT_LAYOUT ?= $(LAYOUT_DEF)
-spare_edit_list := tests/cases/spare_edit_list.txt
+spare_edit_template := tests/cases/spare_edit_list.txt
 spare_edit_selftest := $(selftest_build)/spare_edit
+spare_edit_list := $(spare_edit_selftest)/list.txt
 spare_edit_def = $(PYTHON) tests/cases/spare_edit_def.py $(SPARE_EDIT_LAYOUT) $(1) $(spare_edit_selftest)/$(2)
+# a base net of the filled list, by its name in braces
+spare_edit_net = $$(sed -n 's/^\# $(1) //p' $(spare_edit_list))
 
-selftest-spares-edit: $(SPARE_EDIT_LAYOUT) $(spare_edit_list) tests/cases/spare_edit_def.py
+selftest-spares-edit: $(SPARE_EDIT_LAYOUT) $(spare_edit_template) tests/cases/spare_edit_def.py tests/cases/spare_edit_resolve.py
 	rm -rf $(spare_edit_selftest)
 	mkdir -p $(spare_edit_selftest)
+	$(PYTHON) tests/cases/spare_edit_resolve.py $(SPARE_EDIT_LAYOUT) $(spare_edit_template) $(spare_edit_list)
 	$(call spare_edit_def,$(spare_edit_list),edited.def)
 	$(spare_check) $(spare_edit_selftest)/edited.def --edit $(spare_edit_list) --base $(SPARE_EDIT_LAYOUT) \
 		--list $(spare_edit_selftest)/spares.txt > $(spare_edit_selftest)/edited.log 2>&1 \
@@ -306,18 +310,19 @@ selftest-spares-edit: $(SPARE_EDIT_LAYOUT) $(spare_edit_list) tests/cases/spare_
 		$(spare_edit_selftest)/inverter_unlisted.log || { echo "selftest: the unlisted inverter was not named"; exit 1; }
 	$(call spare_edit_def,$(spare_edit_selftest)/inverter_unlisted.txt,inverter_tied.def)
 	@$(call expect_failure,$(spare_check) $(spare_edit_selftest)/inverter_tied.def --edit $(spare_edit_list),$(spare_edit_selftest)/inverter_tied.log,listed spare left on its ties)
-	@grep -q '^FAIL  edit list: .*u_spare_2\.u_inv_1 A (line [0-9]*) is still on its tie net _022093_' \
+	@grep -q "^FAIL  edit list: .*u_spare_2\.u_inv_1 A (line [0-9]*) is still on its tie net $(call spare_edit_net,tie_lo)" \
 		$(spare_edit_selftest)/inverter_tied.log || { echo "selftest: the tied inverter was not named"; exit 1; }
-	{ sed 's/^\(u_spare_2\.u_inv_1 Y\) - /\1 /' $(spare_edit_list); echo 'u_spare_2.u_nand2 C _031986_ eco_read_data_0_next_n'; } \
+	{ sed 's/^\(u_spare_2\.u_inv_1 Y\) - /\1 /' $(spare_edit_list); echo "u_spare_2.u_nand2 C $(call spare_edit_net,tie_hi) eco_read_data_0_next_n"; } \
 		> $(spare_edit_selftest)/bad_lines.txt
 	@$(call expect_failure,$(spare_check) $(spare_edit_selftest)/edited.def --edit $(spare_edit_selftest)/bad_lines.txt,$(spare_edit_selftest)/bad_lines.log,edit list with bad lines)
-	@grep -q '^FAIL  edit list: 6 of 8 lines read, .*(2 wrong: line 9 has 3 fields, not 4; line 11: u_spare_2\.u_nand2 .* has no signal pin C)' \
+	@grep -q '^FAIL  edit list: 6 of 8 lines read, .*(2 wrong: line [0-9]* has 3 fields, not 4; line [0-9]*: u_spare_2\.u_nand2 .* has no signal pin C)' \
 		$(spare_edit_selftest)/bad_lines.log || { echo "selftest: the bad lines were not named"; exit 1; }
-	sed 's/ _073890_ eco_read_data_0_next$$/ _000033_ eco_read_data_0_next/' $(spare_edit_list) > $(spare_edit_selftest)/wrong_base.txt
-	@! cmp -s $(spare_edit_list) $(spare_edit_selftest)/wrong_base.txt || { echo "selftest: no 1.4 net was changed"; exit 1; }
-	@$(call expect_failure,$(spare_check) $(spare_edit_selftest)/edited.def --edit $(spare_edit_selftest)/wrong_base.txt --base $(SPARE_EDIT_LAYOUT),$(spare_edit_selftest)/wrong_base.log,wrong 1.4 net in the list)
-	@grep -q '^FAIL  edit list: .* is on _073890_, not on _000033_ as listed' $(spare_edit_selftest)/wrong_base.log \
-		|| { echo "selftest: the wrong 1.4 net was not named"; exit 1; }
+	sed "s/ $(call spare_edit_net,next_value) eco_read_data_0_next$$/ $(call spare_edit_net,other) eco_read_data_0_next/" $(spare_edit_list) \
+		> $(spare_edit_selftest)/wrong_base.txt
+	@! cmp -s $(spare_edit_list) $(spare_edit_selftest)/wrong_base.txt || { echo "selftest: no base net was changed"; exit 1; }
+	@$(call expect_failure,$(spare_check) $(spare_edit_selftest)/edited.def --edit $(spare_edit_selftest)/wrong_base.txt --base $(SPARE_EDIT_LAYOUT),$(spare_edit_selftest)/wrong_base.log,wrong base net in the list)
+	@grep -q "^FAIL  edit list: .* is on $(call spare_edit_net,next_value), not on $(call spare_edit_net,other) as listed" $(spare_edit_selftest)/wrong_base.log \
+		|| { echo "selftest: the wrong base net was not named"; exit 1; }
 
 # clock gating
 # share of flip-flops behind a clock gate, by unit, on a synthesized or routed netlist
