@@ -218,9 +218,9 @@ reaches it, outside the sign-off command's coverage.
 Clock trunk account
 -------------------
 
-``make trunk-account`` on the 1.5 layout (built in the working tree from the
-same RTL and scripts, its DEF byte-equal to the release build's, sha256
-be34250d...) gives the trunk and its wire off M6
+Run ``trunk-account-1.5``: ``make trunk-account`` on the 1.5 layout, built in
+the working tree from the same RTL and scripts (its DEF byte-equal to the
+release build's, sha256 be34250d...), gives the trunk and its wire off M6
 and M7 by cause. The tree that the flow built for 1.5 has 664 trunk nets and
 2,370 trunk pins, against 503 and 1,963 in 1.4.
 
