@@ -6,8 +6,8 @@ PLACED_NETLIST ?= build/flow/6_detail_place.v
 
 .PHONY: ci ci-signoff ci-equiv ci-early
 ci: ci-signoff place ci-equiv ci-early check-floorplan check-decimal-unit check-unit-benches check-discard-cut \
-	check-discard-cut-lanes1
-	@echo "ci: 9 passed, 0 failed"
+	check-discard-cut-lanes1 check-reset-edge-write check-reset-edge-write-lanes1
+	@echo "ci: 11 passed, 0 failed"
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)

@@ -918,3 +918,65 @@ laid out anew. The rows give the cases worked through the mend.
      - None; adding a register is a new feature. The interface and the
        README state it.
      - None
+
+Release 1.6 (register fields at a register-port reset)
+------------------------------------------------------
+
+In releases 1.0 to 1.5 the register port loads the held address, write flag
+and write data at every ``reg_clk`` edge at which the request level is low,
+and the level rises one edge after the edge that samples the request. A host
+that ``reg_rst_n`` holds drops ``reg_req`` just after edge 1 and may drive its
+reset values there, so the fields were taken at edge 2 from those values: a
+``CHARACTERS`` write of 0x384D became a read of address 0, and with
+``reg_we`` high the core would have written another address. Release 1.6
+mends ``register_port`` and is laid out anew. The rows give the cases worked
+through the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A write raised in the ``reg_clk`` cycle before edge 1 of
+       ``reg_rst_n``, by a host that the reset holds and that changes
+       ``reg_we``, ``reg_addr`` and ``reg_wdata`` just after edge 1, is
+       replaced by the access that they then give.
+     - serious
+     - The fields load only at an edge that samples ``reg_req`` high, or at
+       an edge whose previous edge sampled no request, and never while the
+       level is high.
+     - ``+test=reset_edge_write`` of the directed bench (``make
+       check-reset-edge-write``, ``LANES`` = 2 and 1)
+   * - E2
+     - A request sampled at one edge only, just as the level of the previous
+       request falls, has no fields loaded, and would be served with the
+       previous access's fields if its level rose at the next edge.
+     - minor
+     - None. The level can rise there only with the acknowledge level low.
+       After an acknowledged request the core holds that level high until it
+       has seen the previous level fall, and a host drops a request that is
+       not acknowledged only in a reset, in which it raises none. The core
+       reset clears the acknowledge synchronizer, so the case remains open
+       for a host that raises a request while ``reg_ack`` is high, during a
+       core reset, and is itself reset at the next edge.
+     - Reasoning only; no run reaches the case
+   * - E3
+     - The mend as a metal-only revision of 1.5 changes the next state of the
+       45 held-field registers through their load enable, not the data inputs
+       of a few registers, as the project's metal revisions require.
+     - minor
+     - Release 1.6 is a new layout of the mended RTL on the outline, pins,
+       bands and grid of 1.0, so its LEF and pin order stay those of 1.0.
+     - Run ``release-1.6``
+   * - E4
+     - ``VERSION`` keeps its value and ``REVISION`` reads 0 at new base
+       layers, so software cannot tell 1.6 from 1.5 or 1.4.
+     - minor
+     - None; adding a register is a new feature. The interface and the
+       README state it.
+     - None

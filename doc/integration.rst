@@ -59,6 +59,15 @@ places and timing views are its own, so a tester's patterns must be generated
 again, and a metal-only change made for 1.4 does not apply to it. It has no
 ``REVISION`` register, and address 0x006 reads 0 as in 1.4.
 
+Release 1.6 is a new layout of the RTL of 1.5 with one change of function: a
+register access that a register-port reset abandons after it reached the core
+is performed with the address and data of the edge that sampled its request
+(*Galeforce-PCE interface*, section Resets). It keeps the outline, pins, pin
+order, LEF abstract, M7 bands, power grid and ``core_clk`` period of 1.5, so a
+chip built around 1.4 to 1.5 takes it without a change of placement or
+routing. Its placement, clock trees, scan chains, spare cells' places and
+timing views are its own, as for 1.5, and address 0x006 reads 0.
+
 Outline
 -------
 

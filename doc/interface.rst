@@ -8,7 +8,7 @@ signed coefficients at their column's scale, and timestamp fields become signed
 counters through a four-phase register port on its own clock. This document
 gives everything that can be observed at the ports, with ``LANES`` = 2.
 
-The text holds for releases 1.0 to 1.5. Release 1.2 is a new layout of the
+The text holds for releases 1.0 to 1.6. Release 1.2 is a new layout of the
 RTL of 1.1, so every rule given for 1.1 holds for 1.2 as well. Release 1.3
 runs ``core_clk`` at 870 ps in place of 952 ps and keeps the function and the
 cycle behaviour of 1.2 at every port, so every rule given for 1.2 holds for it.
@@ -17,10 +17,13 @@ at every port, and release 1.4.1, a metal-only revision of 1.4, adds the
 read-only register ``REVISION`` and changes nothing else. Release 1.5 is a new
 layout of the RTL of 1.4 that ends a record cut by ``ENABLE`` = 0 when a
 discard follows (see `Control and status`_), and changes nothing else.
-Releases 1.0 and 1.1 differ in one case only, the ``ENABLE`` bit of a
-``CONTROL`` write served after both resets together (see `Requests after a
-core reset`_), and where a rule holds for some releases only the text names
-them. ``VERSION`` reads the same in all seven.
+Release 1.6 is a new layout of the RTL of 1.5 in which a register access that
+a register-port reset abandons is performed with the address and data of the
+edge that sampled its request (see `Acknowledge after a reset falls`_), and
+changes nothing else. Releases 1.0 and 1.1 differ in one case only, the
+``ENABLE`` bit of a ``CONTROL`` write served after both resets together (see
+`Requests after a core reset`_), and where a rule holds for some releases only
+the text names them. ``VERSION`` reads the same in all eight.
 
 Ports
 -----
@@ -525,12 +528,14 @@ writes.
 ``REVISION`` gives the metal revision of the layout, which counts the
 metal-only changes made on the base layers of a release (*Galeforce-PCE
 specification*, section Metal revisions). It reads 1 in release 1.4.1, its
-bits 31:8 read 0, and writes are ignored. Releases 1.0 to 1.4 and 1.5 have no
-``REVISION``, and address 0x006 reads 0 there as every unmapped address does,
-which is their metal revision. ``VERSION`` does not tell 1.4.1 from 1.4, so
-software that must know reads ``REVISION``. Neither register tells 1.5 from
-1.4, so software cannot learn from the block whether a discard ends a cut
-record (see `Control and status`_).
+bits 31:8 read 0, and writes are ignored. Releases 1.0 to 1.4, 1.5 and 1.6
+have no ``REVISION``, and address 0x006 reads 0 there as every unmapped
+address does, which is their metal revision. ``VERSION`` does not tell 1.4.1
+from 1.4, so software that must know reads ``REVISION``. Neither register
+tells 1.4, 1.5 and 1.6 apart, so software cannot learn from the block whether
+a discard ends a cut record (see `Control and status`_) or which access a
+register-port reset leaves performed (see `Acknowledge after a reset
+falls`_).
 
 Control and status
 ~~~~~~~~~~~~~~~~~~
@@ -713,13 +718,16 @@ is outside the reset holds ``reg_req`` until it is acknowledged. A host that
      - Complete, and the write stays. The host does not see an acknowledge at
        edge 1 or 2.
      - Abandoned. A request that was high at edge 1 has reached the core,
-       which performs it once: a write takes effect.
+       which performs it once with the ``reg_we``, ``reg_addr`` and
+       ``reg_wdata`` of edge 1: a write takes effect. A request raised while
+       ``reg_ack`` was still high has not, and is lost.
    * - ``reg_rst_n``
      - outside the reset
      - Complete, and the write stays.
      - Served again after the reset. A request that was high at edge 1 has
-       been performed once already, so a write is applied twice and a read
-       returns the current value.
+       been performed once already, unless it was raised while ``reg_ack`` was
+       still high, so a write is applied twice and a read returns the current
+       value.
    * - both
      - in the reset
      - Complete, and then undone by the core reset as above.
@@ -734,6 +742,11 @@ is outside the reset holds ``reg_req`` until it is acknowledged. A host that
        level, the core takes the request that the port raises again as a new
        one, and ``ENABLE`` is set. This is a defect of release 1.0, fixed in
        releases 1.1 and 1.2.
+
+In releases 1.0 to 1.5 the block takes ``reg_we``, ``reg_addr`` and
+``reg_wdata`` at edge 2 instead of edge 1. A host in the reset that drops
+``reg_req`` just after edge 1 and changes them there has the core perform the
+access they then give, a write to any address included, in place of its own.
 
 Every write in the register map gives the same state when applied twice,
 except a counter clear, which also drops the events counted in between.
@@ -858,9 +871,11 @@ Where requests meet
    * - Register request during a register-port reset
      - The handshake is abandoned from the third ``reg_clk`` edge after
        ``reg_rst_n`` falls. A request that was high at the first edge has
-       reached the core, which completes it once; an acknowledge at the first
-       or second edge reports it. A request still held high after the reset is
-       served again, so a write is applied twice.
+       reached the core, which completes it once, unless it was raised while
+       ``reg_ack`` was still high; an acknowledge at the first or second edge
+       reports it. A request still held high after the reset is
+       served after it, a second time if it had reached the core, so a write
+       can be applied twice.
    * - Counter write in the cycle it increments
      - The counter is cleared first and then counts that cycle's events, so no
        event is lost.

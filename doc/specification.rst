@@ -16,7 +16,7 @@ are given in *Galeforce-PCE interface*. This document gives the design behind
 them: the pipeline and its latency, the memories, the clocks and resets, the
 floorplan and the throughput.
 
-The text holds for releases 1.0 to 1.5. Release 1.1 is the layout of 1.0
+The text holds for releases 1.0 to 1.6. Release 1.1 is the layout of 1.0
 with one change to the register side, made as an ECO: a mark that the host has
 dropped its request since the core reset, taken into the core's test of a new
 request (see `Stale requests`_). Release 1.2 is a new layout of the RTL of 1.1,
@@ -29,7 +29,10 @@ every port. Release 1.4.1 is the first metal revision of 1.4 and adds the
 read-only register ``REVISION`` (see `Metal revisions`_). Release 1.5 is a new
 layout of the RTL of 1.4 in which a discard ends a record that ``ENABLE`` = 0
 cut (``stream_ingress`` and ``byte_classifier``, see `Pipeline`_ and `Field
-scheduling`_). Where a rule holds for some releases only the text names them.
+scheduling`_). Release 1.6 is a new layout of the RTL of 1.5 in which the
+register port takes a request's address, write flag and write data at the edge
+that samples the request (``register_port``, see `Crossings`_). Where a
+rule holds for some releases only the text names them.
 Netlist and layout figures are those of release 1.0 unless `Timing`_ names
 release 1.3 or `Spare cells`_ release 1.4.
 
@@ -611,6 +614,15 @@ whenever the other side samples them. Releases 1.1 and 1.2 add one qualified
 level, the request mark, which the core takes only in its request capture
 register.
 
+The request level rises one ``reg_clk`` edge after the edge that first samples
+``reg_req`` high, once the acknowledge level is low. From release 1.6 the held
+address, write flag and write data load at every edge at which the level is
+low and either ``reg_req`` is sampled high or no request was sampled at the
+edge before. They therefore come from the last edge at which the host held
+the request, even when a register-port reset makes the host drop it and change
+them at the edge at which the level rises. Releases 1.0 to 1.5 load them at
+every edge at which the level is low, that edge included.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 30 18 30
@@ -1037,8 +1049,8 @@ Metal revisions
 A release number names the base layers of a layout. A change made in metal
 alone on those layers keeps the number and raises the metal revision, which is
 0 at each release of new base layers and counts the metal-only changes made on
-them since. Release 1.4.1 is revision 1 of 1.4, and release 1.5, a new layout,
-is revision 0 of its base layers. The register ``REVISION``
+them since. Release 1.4.1 is revision 1 of 1.4, and releases 1.5 and 1.6, new
+layouts, are each revision 0 of their base layers. The register ``REVISION``
 reads the metal revision in bits 7:0 (*Galeforce-PCE interface*, section
 Register map), while ``VERSION`` keeps its value. Releases 1.0 to 1.4 read 0
 at its address.

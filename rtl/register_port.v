@@ -23,6 +23,7 @@ module register_port (
     wire ack_sync_rst_n;
     wire ack_seen;
     wire ack_rise;
+    wire fields_load;
     reg  request_q;
     reg  [1:0] request_history;
 
@@ -77,8 +78,14 @@ module register_port (
     end
 
     // held request fields, frozen while the request level is high
+    // They are taken only at an edge that samples reg_req high, or while no
+    // request is seen: the level rises one edge after the request is sampled,
+    // and a host that a reset holds may have dropped reg_req and changed the
+    // fields by then.
+    assign fields_load = ~request_level & (~request_q | reg_req);
+
     always @(posedge clk) begin
-        if (!request_level) begin
+        if (fields_load) begin
             request_we <= reg_we;
             request_addr <= reg_addr;
             request_wdata <= reg_wdata;

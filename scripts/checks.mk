@@ -14,14 +14,14 @@ SCAN_NETLIST ?= $(CHECK_VIEWS)/galeforce_pce.v
 CHECK_CORNERS ?= SS FF TT
 CHECK_MODES ?= func shift
 
-.PHONY: checks check-held-enable check-discard-cut check-discard-cut-lanes1 check-latency-empty-fifos selftest-latency-empty-fifos check-clock-gating-final check-clock-slew check-clock-layers check-m7 check-vt check-scan-verilator check-selftest \
+.PHONY: checks check-held-enable check-discard-cut check-discard-cut-lanes1 check-reset-edge-write check-reset-edge-write-lanes1 check-latency-empty-fifos selftest-latency-empty-fifos check-clock-gating-final check-clock-slew check-clock-layers check-m7 check-vt check-scan-verilator check-selftest \
 	selftest-layout selftest-clock-slew selftest-scan-verilator selftest-abstract selftest-floorplan \
 	check-abstract-1.0 selftest-abstract-1.0 check-spares selftest-spares selftest-spares-edit
 
 checks: check-clock-slew check-clock-layers check-m7 check-vt check-reset-x check-scan check-clock-gating-final \
 	check-abstract-drc check-abstract-1.0 check-liberty clock-figures check-held-enable check-latency-empty-fifos check-scan-enable \
 	equiv-timestamp check-decimal-unit prove-decimal-split check-unit-benches check-spares \
-	check-discard-cut check-discard-cut-lanes1
+	check-discard-cut check-discard-cut-lanes1 check-reset-edge-write check-reset-edge-write-lanes1
 
 # both resets across a held CONTROL write at each of 60 offsets, a run that
 # the sign-off bench does not hold
@@ -49,6 +49,25 @@ check-discard-cut:
 
 check-discard-cut-lanes1:
 	$(call discard_cut,1)
+
+# CHARACTERS and CONTROL writes raised in the reg_clk cycle before edge 1 of
+# reg_rst_n by a host that the reset holds, read back after it, a directed test
+# of the same bench at LANES = 2 and 1; every case is reported, failed or not
+define reset_edge_write
+	@mkdir -p $(CHECKS_BUILD)
+	BENCH_BUILD=$(CHECKS_BUILD)/reset_edge_write_lanes$(1) BENCH_DIRECTED=1 BENCH_LANES=$(1) \
+		BENCH_PLUSARGS="+test=reset_edge_write +max_errors=1000" \
+		tests/run_bench.sh > $(CHECKS_BUILD)/reset_edge_write_lanes$(1).log 2>&1; status=$$?; \
+	cat $(CHECKS_BUILD)/reset_edge_write_lanes$(1).log; \
+	grep -h '^edge case' $(CHECKS_BUILD)/reset_edge_write_lanes$(1)/logs/*.log; \
+	exit $$status
+endef
+
+check-reset-edge-write:
+	$(call reset_edge_write,2)
+
+check-reset-edge-write-lanes1:
+	$(call reset_edge_write,1)
 
 # latency with the FIFOs empty, every field of a beat of 32 empty fields and of
 # records of 2, 4 and 8 such beats, a run that the sign-off bench does not hold

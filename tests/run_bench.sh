@@ -32,17 +32,18 @@ else
 fi
 
 # BENCH_DIRECTED builds the directed tests that the sign-off bench does not hold, the discard
-# after a cut record (tb/tb_discard_cut.svh) and latency with the FIFOs empty
-# (tb/tb_latency_worst.svh), into a copy of the bench's top, which stays as it is, with LANES a
+# after a cut record (tb/tb_discard_cut.svh), latency with the FIFOs empty
+# (tb/tb_latency_worst.svh) and a write raised just before a register-port reset
+# (tb/tb_reset_edge_write.svh), into a copy of the bench's top, which stays as it is, with LANES a
 # parameter of the copy
 if [ -n "${BENCH_DIRECTED:-}" ]; then
   bench_copy=$build/directed/galeforce_pce_tb.sv
   mkdir -p "$build/directed"
   perl -0pe '
     $n += s/module galeforce_pce_tb;\n\n  localparam int LANES = 2;\n/module galeforce_pce_tb #(\n  parameter int LANES = 2\n);\n\n/;
-    $n += s/(  `include "tb_tests.svh"\n)/  `include "tb_discard_cut.svh"\n  `include "tb_latency_worst.svh"\n$1/;
-    $n += s/test_name != "reset_held_enable"\)/test_name != "reset_held_enable" \&\& test_name != "discard_cut" \&\& test_name != "latency_worst")/;
-    $n += s/(      default: fatal\()/      "discard_cut": test_discard_cut();\n      "latency_worst": test_latency_worst();\n$1/;
+    $n += s/(  `include "tb_tests.svh"\n)/  `include "tb_discard_cut.svh"\n  `include "tb_latency_worst.svh"\n  `include "tb_reset_edge_write.svh"\n$1/;
+    $n += s/test_name != "reset_held_enable"\)/test_name != "reset_held_enable" \&\& test_name != "discard_cut" \&\& test_name != "latency_worst" \&\& test_name != "reset_edge_write")/;
+    $n += s/(      default: fatal\()/      "discard_cut": test_discard_cut();\n      "latency_worst": test_latency_worst();\n      "reset_edge_write": test_reset_edge_write();\n$1/;
     END { exit($n == 4 ? 0 : 1) }
   ' tb/galeforce_pce_tb.sv > "$bench_copy" || { echo "the bench's top does not take the directed tests"; exit 1; }
   for i in "${!bench[@]}"; do
