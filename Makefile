@@ -90,7 +90,7 @@ spare-surroundings: $(FLOW_BUILD)/6_detail_place.odb
 		|| { tail -n 30 $(FLOW_BUILD)/spare_surroundings.log; exit 1; }
 	@sed -n '/^group /,$$p' $(FLOW_BUILD)/spare_surroundings.log
 
-# Release 1.5 is a layout of its own. The ECO stages of earlier releases
+# Releases 1.5 and 1.6 are layouts of their own. The ECO stages of earlier releases
 # (flow/functional_eco.mk, flow/metal_eco.mk, tools/eco_registers.mk, eco/)
 # and the proof of 1.4 against 1.3 (tools/release_equiv.mk) are not part of
 # this build; the commits of those releases run them.
