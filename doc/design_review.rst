@@ -953,6 +953,29 @@ through the mend.
      - ``+test=reset_edge_write`` of the directed bench (``make
        check-reset-edge-write``, ``LANES`` = 2 and 1)
    * - E2
+     - Loading the fields only while no request has been sampled leaves a
+       request raised while ``reg_ack`` is still high without its fields: it
+       waits with the request sampled and the level low, and the core serves
+       the previous access again.
+     - serious
+     - The fields also load at every edge that samples ``reg_req`` high while
+       the level is low, so a waiting request keeps loading its own fields
+       until its level rises.
+     - ``+test=reset_edge_write``, requests raised one and two cycles after
+       the drop; with the fields loaded only before the request is seen, the
+       four raised after one cycle fail. The sign-off bench raises no request
+       while ``reg_ack`` is high and passes that variant.
+   * - E3
+     - The interface said that a request high at edge 1 of ``reg_rst_n`` has
+       reached the core, but a request still waiting for ``reg_ack`` to fall
+       at the fall of the reset never raises its level before the reset
+       clears it, so a host in the reset loses it. This holds for every
+       release.
+     - minor
+     - The interface states the exception.
+     - ``+test=reset_edge_write``, 18 cases of a waiting write met by the
+       reset
+   * - E4
      - A request sampled at one edge only, just as the level of the previous
        request falls, has no fields loaded, and would be served with the
        previous access's fields if its level rose at the next edge.
@@ -965,7 +988,7 @@ through the mend.
        for a host that raises a request while ``reg_ack`` is high, during a
        core reset, and is itself reset at the next edge.
      - Reasoning only; no run reaches the case
-   * - E3
+   * - E5
      - The mend as a metal-only revision of 1.5 changes the next state of the
        45 held-field registers through their load enable, not the data inputs
        of a few registers, as the project's metal revisions require.
@@ -973,7 +996,7 @@ through the mend.
      - Release 1.6 is a new layout of the mended RTL on the outline, pins,
        bands and grid of 1.0, so its LEF and pin order stay those of 1.0.
      - Run ``release-1.6``
-   * - E4
+   * - E6
      - ``VERSION`` keeps its value and ``REVISION`` reads 0 at new base
        layers, so software cannot tell 1.6 from 1.5 or 1.4.
      - minor

@@ -719,15 +719,16 @@ is outside the reset holds ``reg_req`` until it is acknowledged. A host that
        edge 1 or 2.
      - Abandoned. A request that was high at edge 1 has reached the core,
        which performs it once with the ``reg_we``, ``reg_addr`` and
-       ``reg_wdata`` of edge 1: a write takes effect. A request raised while
-       ``reg_ack`` was still high has not, and is lost.
+       ``reg_wdata`` of edge 1: a write takes effect. The exception is a
+       request still waiting for ``reg_ack`` to fall when ``reg_rst_n`` falls,
+       which is lost.
    * - ``reg_rst_n``
      - outside the reset
      - Complete, and the write stays.
      - Served again after the reset. A request that was high at edge 1 has
-       been performed once already, unless it was raised while ``reg_ack`` was
-       still high, so a write is applied twice and a read returns the current
-       value.
+       been performed once already, unless it was still waiting for
+       ``reg_ack`` to fall when ``reg_rst_n`` fell, so a write is applied
+       twice and a read returns the current value.
    * - both
      - in the reset
      - Complete, and then undone by the core reset as above.
@@ -871,9 +872,9 @@ Where requests meet
    * - Register request during a register-port reset
      - The handshake is abandoned from the third ``reg_clk`` edge after
        ``reg_rst_n`` falls. A request that was high at the first edge has
-       reached the core, which completes it once, unless it was raised while
-       ``reg_ack`` was still high; an acknowledge at the first or second edge
-       reports it. A request still held high after the reset is
+       reached the core, which completes it once, unless it was still
+       waiting for ``reg_ack`` to fall when ``reg_rst_n`` fell; an acknowledge
+       at the first or second edge reports it. A request still held high after the reset is
        served after it, a second time if it had reached the core, so a write
        can be applied twice.
    * - Counter write in the cycle it increments

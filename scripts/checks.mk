@@ -37,10 +37,10 @@ check-held-enable:
 # does not hold, at LANES = 2 and 1 (tests/run_bench.sh, BENCH_DIRECTED)
 define discard_cut
 	@mkdir -p $(CHECKS_BUILD)
-	BENCH_BUILD=$(CHECKS_BUILD)/discard_cut_lanes$(1) BENCH_DIRECTED=1 BENCH_LANES=$(1) BENCH_PLUSARGS="+test=discard_cut" \
+	BENCH_BUILD=$(CHECKS_BUILD)/directed_lanes$(1) BENCH_DIRECTED=1 BENCH_LANES=$(1) BENCH_PLUSARGS="+test=discard_cut" \
 		tests/run_bench.sh > $(CHECKS_BUILD)/discard_cut_lanes$(1).log 2>&1; status=$$?; \
 	cat $(CHECKS_BUILD)/discard_cut_lanes$(1).log; \
-	grep -h '^cut case' $(CHECKS_BUILD)/discard_cut_lanes$(1)/logs/*.log; \
+	grep -h '^cut case' $(CHECKS_BUILD)/directed_lanes$(1)/logs/*.log; \
 	exit $$status
 endef
 
@@ -51,15 +51,17 @@ check-discard-cut-lanes1:
 	$(call discard_cut,1)
 
 # CHARACTERS and CONTROL writes raised in the reg_clk cycle before edge 1 of
-# reg_rst_n by a host that the reset holds, read back after it, a directed test
-# of the same bench at LANES = 2 and 1; every case is reported, failed or not
+# reg_rst_n by a host that the reset holds, read back after it, and CHARACTERS
+# requests raised while reg_ack is still high, with and without that reset, a
+# directed test of the same bench at LANES = 2 and 1; every case is reported,
+# failed or not. It shares its build with the discard test.
 define reset_edge_write
 	@mkdir -p $(CHECKS_BUILD)
-	BENCH_BUILD=$(CHECKS_BUILD)/reset_edge_write_lanes$(1) BENCH_DIRECTED=1 BENCH_LANES=$(1) \
+	BENCH_BUILD=$(CHECKS_BUILD)/directed_lanes$(1) BENCH_DIRECTED=1 BENCH_LANES=$(1) \
 		BENCH_PLUSARGS="+test=reset_edge_write +max_errors=1000" \
 		tests/run_bench.sh > $(CHECKS_BUILD)/reset_edge_write_lanes$(1).log 2>&1; status=$$?; \
 	cat $(CHECKS_BUILD)/reset_edge_write_lanes$(1).log; \
-	grep -h '^edge case' $(CHECKS_BUILD)/reset_edge_write_lanes$(1)/logs/*.log; \
+	grep -h '^edge case' $(CHECKS_BUILD)/directed_lanes$(1)/logs/*.log; \
 	exit $$status
 endef
 

@@ -33,9 +33,9 @@ fi
 
 # BENCH_DIRECTED builds the directed tests that the sign-off bench does not hold, the discard
 # after a cut record (tb/tb_discard_cut.svh), latency with the FIFOs empty
-# (tb/tb_latency_worst.svh) and a write raised just before a register-port reset
-# (tb/tb_reset_edge_write.svh), into a copy of the bench's top, which stays as it is, with LANES a
-# parameter of the copy
+# (tb/tb_latency_worst.svh) and requests raised just before a register-port reset or while
+# reg_ack is still high (tb/tb_reset_edge_write.svh), into a copy of the bench's top, which
+# stays as it is, with LANES a parameter of the copy
 if [ -n "${BENCH_DIRECTED:-}" ]; then
   bench_copy=$build/directed/galeforce_pce_tb.sv
   mkdir -p "$build/directed"
@@ -75,13 +75,31 @@ fi
 
 mkdir -p "$build/logs"
 rm -f "$build"/logs/*.log
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module galeforce_pce_tb --Mdir "$build/obj" -o galeforce_pce_tb $lanes \
-  "${bench[@]}" "${design[@]}" > "$build/build.log" 2>&1
-if [ $? -ne 0 ]; then
-  tail -n 30 "$build/build.log"
-  echo "bench build failed, see $build/build.log"
-  exit 1
+
+# A build is kept while the content of its sources, include folders and options is unchanged,
+# so that the directed tests share one build for each LANES value.
+sources=()
+for entry in "${bench[@]}" "${design[@]}"; do
+  case $entry in
+    -I*) mapfile -t -O ${#sources[@]} sources < <(find "${entry#-I}" -maxdepth 1 -type f | sort) ;;
+    *) sources+=("$entry") ;;
+  esac
+done
+stamp=$( { verilator --version; echo "$lanes" "${bench[@]}" "${design[@]}"; cat "${sources[@]}"; } | sha256sum ) \
+  || { echo "bench sources not readable"; exit 1; }
+if [ -x "$build/obj/galeforce_pce_tb" ] && [ "$(cat "$build/build.sha" 2>/dev/null)" = "$stamp" ]; then
+  echo "bench build kept, its sources unchanged" > "$build/build.log"
+else
+  rm -f "$build/build.sha"
+  verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module galeforce_pce_tb --Mdir "$build/obj" -o galeforce_pce_tb $lanes \
+    "${bench[@]}" "${design[@]}" > "$build/build.log" 2>&1
+  if [ $? -ne 0 ]; then
+    tail -n 30 "$build/build.log"
+    echo "bench build failed, see $build/build.log"
+    exit 1
+  fi
+  echo "$stamp" > "$build/build.sha"
 fi
 
 failed=0
