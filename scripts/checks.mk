@@ -522,7 +522,7 @@ selftest-trunk-account: $(TRUNK_ACCOUNT_PREREQ)
 	@mkdir -p $(selftest_build)
 	sed '/^TRACKS .* LAYER M3 ;$$/d' $(TRUNK_ACCOUNT_DEF) > $(selftest_build)/account_no_tracks.def
 	@$(call expect_stop,$(trunk_account) $(selftest_build)/account_no_tracks.def,$(selftest_build)/account_no_tracks.log,DEF without M3 tracks)
-	sed 's/^\(    - clkbuf_leaf_20_core_clk \)BUFx6f_ASAP7_75t_L /\1BUFx6f_ASAP7_75t_Q /' $(TRUNK_ACCOUNT_DEF) \
+	sed 's/^\(    - clkbuf_leaf_20_core_clk [A-Za-z0-9]*_ASAP7_75t_\)[A-Z]* /\1Q /' $(TRUNK_ACCOUNT_DEF) \
 		> $(selftest_build)/account_unknown_cell.def
 	@! cmp -s $(TRUNK_ACCOUNT_DEF) $(selftest_build)/account_unknown_cell.def || { echo "selftest: no cell was renamed"; exit 1; }
 	@$(call expect_stop,$(trunk_account) $(selftest_build)/account_unknown_cell.def,$(selftest_build)/account_unknown_cell.log,cell missing from the LEF)
