@@ -1120,7 +1120,7 @@ files with it.
    * - ``reset``
      - independent records of 4 to 8 fields for the reset runs
 
-Two directed tests stand outside the sign-off bench, whose top is fixed and
+Three directed tests stand outside the sign-off bench, whose top is fixed and
 holds twelve runs at most: ``tests/run_bench.sh`` with ``BENCH_DIRECTED``
 builds them into a copy of the bench's top with ``LANES`` a parameter. The
 test ``discard_cut`` (``make check-discard-cut`` and
@@ -1128,8 +1128,14 @@ test ``discard_cut`` (``make check-discard-cut`` and
 ``ENABLE`` = 0 inside a field, after a delimiter, inside quotes, at a record
 end, in a timestamp or skip column and beyond column 255, discards the
 upstream's tail and checks every slot and counter after it. The test
-``latency_worst`` (``make check-latency-empty-fifos``) is described in
-`Latency`_.
+``reset_edge_write`` (``make check-reset-edge-write`` and
+``check-reset-edge-write-lanes1``) raises ``CHARACTERS`` and ``CONTROL``
+writes in the ``reg_clk`` cycle in which ``reg_rst_n`` falls, from a host
+that the reset holds and that changes its outputs as it drops ``reg_req``
+after edge 1, and requests raised while ``reg_ack`` is still high, with and
+without that reset; it reads back every location that a stray access could
+reach. The test ``latency_worst`` (``make check-latency-empty-fifos``) is
+described in `Latency`_.
 
 The units that release 1.3 changed have checks of their own against their
 text of release 1.2 (commit 481594d), beside the top-level bench, which runs

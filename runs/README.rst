@@ -12,8 +12,9 @@ release 1.4 in ``release-1.4.rst``, and the spare-group choices of the
 metal-only change of 1.4.1 in ``release-1.4.1.rst`` (``eco-spare2`` failed
 the sign-off slew limit at 127.8 ps; the other checks it ran passed), and the
 account of the clock trunk wire off M6 and M7 in ``trunk-account.rst``, which
-changed no layout, and release 1.5 with its trial and the trunk account of its
-layout in ``release-1.5.rst``. WNS and TNS are
+changed no layout, release 1.5 with its trial and the trunk account of its
+layout in ``release-1.5.rst``, and release 1.6 with its trial, the trunk
+account of its layout and its sweep against 1.5 in ``release-1.6.rst``. WNS and TNS are
 setup figures at the slow corner in the functional mode. Figures before layout
 rest on ideal clocks and estimated wires, and every figure that involves a
 macro path rests on the typical-only SRAM views, so it is an estimate. Layout
@@ -81,4 +82,8 @@ Run                              Stage reached                WNS (ps)  TNS (ns)
 ``release-1.5`` (974c337)        whole ``make signoff``       +29.7     0         +9.8    0         0      23,166 (49%)
 ``release-1.5`` (974c337)        sign-off with release bars   +29.7     0         +9.8    0         0      23,166 (49%)
 ``trunk-account-1.5``            account of 1.5's DEF         n/a       n/a       n/a     n/a       n/a    n/a (layout of 1.5)
+``trial-1.6`` (bcc57f3 RTL)      detailed route, timing only  +23.5     0         +8.8    0         0      23,011 (49%)
+``release-1.6`` (e7eee18)        whole ``make signoff``       +23.5     0         +8.8    0         0      23,011 (49%)
+``release-1.6`` (e7eee18)        sign-off with release bars   +23.5     0         +8.8    0         0      23,011 (49%)
+``trunk-account-1.6``            account of 1.6's DEF         n/a       n/a       n/a     n/a       n/a    n/a (layout of 1.6)
 ===============================  ===========================  ========  ========  ======  ========  =====  =====================

@@ -1,21 +1,21 @@
 name,figure,value
-galeforce_pce_1_5,bench_bytes_per_cycle,32
-galeforce_pce_1_5,bench_bytes_per_cycle_catchup,32
-galeforce_pce_1_5,bench_bytes_per_cycle_clustered,31.542
-galeforce_pce_1_5,bench_latency_cycles,20
-galeforce_pce_1_5,cell_area_um2,14101.7
-galeforce_pce_1_5,core_area_um2,46865.4
-galeforce_pce_1_5,die_area_um2,48794.6
-galeforce_pce_1_5,excepted_endpoints,217
-galeforce_pce_1_5,exceptions,9
-galeforce_pce_1_5,hold_slack_ns,0.009754
-galeforce_pce_1_5,max_delays_ns,0.87
-galeforce_pce_1_5,period_ns,0.87
-galeforce_pce_1_5,power_mw,121.25
-galeforce_pce_1_5,setup_slack_ns,0.029722
-galeforce_pce_1_5,synth_cells,76603
-galeforce_pce_1_5,timed_endpoints,84762
-galeforce_pce_1_5,wire_length_um,701869
+galeforce_pce,bench_bytes_per_cycle,32
+galeforce_pce,bench_bytes_per_cycle_catchup,32
+galeforce_pce,bench_bytes_per_cycle_clustered,31.542
+galeforce_pce,bench_latency_cycles,20
+galeforce_pce,cell_area_um2,13946.3
+galeforce_pce,core_area_um2,46865.4
+galeforce_pce,die_area_um2,48794.6
+galeforce_pce,excepted_endpoints,217
+galeforce_pce,exceptions,9
+galeforce_pce,hold_slack_ns,0.008766
+galeforce_pce,max_delays_ns,0.87
+galeforce_pce,period_ns,0.87
+galeforce_pce,power_mw,120.493
+galeforce_pce,setup_slack_ns,0.023512
+galeforce_pce,synth_cells,76625
+galeforce_pce,timed_endpoints,84762
+galeforce_pce,wire_length_um,700542
 galeforce_pce_1_2,bench_bytes_per_cycle,32
 galeforce_pce_1_2,bench_bytes_per_cycle_catchup,32
 galeforce_pce_1_2,bench_bytes_per_cycle_clustered,31.542
@@ -67,6 +67,23 @@ galeforce_pce_1_4,setup_slack_ns,0.043085
 galeforce_pce_1_4,synth_cells,76708
 galeforce_pce_1_4,timed_endpoints,84752
 galeforce_pce_1_4,wire_length_um,696222
+galeforce_pce_1_5,bench_bytes_per_cycle,32
+galeforce_pce_1_5,bench_bytes_per_cycle_catchup,32
+galeforce_pce_1_5,bench_bytes_per_cycle_clustered,31.542
+galeforce_pce_1_5,bench_latency_cycles,20
+galeforce_pce_1_5,cell_area_um2,14101.7
+galeforce_pce_1_5,core_area_um2,46865.4
+galeforce_pce_1_5,die_area_um2,48794.6
+galeforce_pce_1_5,excepted_endpoints,217
+galeforce_pce_1_5,exceptions,9
+galeforce_pce_1_5,hold_slack_ns,0.009754
+galeforce_pce_1_5,max_delays_ns,0.87
+galeforce_pce_1_5,period_ns,0.87
+galeforce_pce_1_5,power_mw,121.25
+galeforce_pce_1_5,setup_slack_ns,0.029722
+galeforce_pce_1_5,synth_cells,76603
+galeforce_pce_1_5,timed_endpoints,84762
+galeforce_pce_1_5,wire_length_um,701869
 galeforce_pce_eco_1_1,bench_bytes_per_cycle,32
 galeforce_pce_eco_1_1,bench_bytes_per_cycle_catchup,32
 galeforce_pce_eco_1_1,bench_bytes_per_cycle_clustered,31.542
