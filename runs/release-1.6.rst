@@ -155,7 +155,8 @@ Before the release run the layout of the mended RTL was built in the
 working tree (``make views``, 4 minutes at eight threads), and the sign-off
 command's timing group was run on it (``--only timing``, 20 minutes): 8 of 8
 passed, setup +23.5 ps at SS and hold +8.8 ps at FF, the figures of the
-release build. The flow's own figures were +17.0 ps and +6.7 ps.
+release build. The flow's own figures were +17.0 ps and +6.7 ps. The
+trial's final DEF is byte-equal to the release build's.
 
 Figures against 1.5
 -------------------
